@@ -1,0 +1,224 @@
+===================
+Moira-FDE interface
+===================
+
+This document specifies what is seen at the ports and registers of ``moira_fde``, fully enough to verify the block from
+them. Arithmetic is defined in the specification and bit for bit by the reference model.
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - main clock, 709 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``clk`` domain, active low
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - register port clock, 5 ns, asynchronous to ``clk``
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - reset of the ``reg_clk`` domain, active low
+   * - ``adc_valid``
+     - in
+     - 1
+     - ``clk``
+     - the cycle's ADC word is valid; the global enable
+   * - ``adc_data``
+     - in
+     - 32
+     - ``clk``
+     - four samples, sample 0 (earliest) in bits 7:0, two's complement
+   * - ``b0_valid``, ``b1_valid``, ``b2_valid``
+     - out
+     - 1
+     - ``clk``
+     - a symbol of band 0, 1 or 2 is transferred in this cycle
+   * - ``b0_sym_i``, ``b0_sym_q`` (``b1_``, ``b2_``)
+     - out
+     - 8 each
+     - ``clk``
+     - soft symbol, two's complement
+   * - ``reg_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - access request, four-phase
+   * - ``reg_write``
+     - in
+     - 1
+     - ``reg_clk``
+     - 1 for a write
+   * - ``reg_addr``
+     - in
+     - 10
+     - ``reg_clk``
+     - word address
+   * - ``reg_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - write data
+   * - ``reg_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - access acknowledge
+   * - ``reg_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - read data, valid while ``reg_ack`` is high after a read
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - scan shift enable, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - both
+     - scan chains 0 to 7
+
+ADC input
+=========
+
+A cycle in which ``adc_valid`` is high is an enabled cycle. Its word carries the next four samples of the stream, and the
+block consumes exactly one word per enabled cycle. In a cycle with ``adc_valid`` low the word is ignored and every datapath
+register, macro port and adaptation state of the block holds, so the outputs depend only on the sequence of valid words and
+never on where ``adc_valid`` drops. The first enabled cycle after reset carries the first sample of hop 0.
+
+Band outputs
+============
+
+Each band transfers one symbol every two enabled cycles once it is running, eight per block, symbol 0 first. ``b*_valid`` is
+high only in enabled cycles, so each symbol is transferred exactly once, and the three bands transfer in the same cycles.
+Block ``b`` (hops ``b - 1`` and ``b``) appears at the outputs a fixed number of enabled cycles after its first new sample
+entered (specification, latency). Block 0 never appears. A symbol is the derotated soft symbol of the specification.
+
+Register port
+=============
+
+Handshake
+---------
+
+The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and keeps them stable while
+``reg_req`` is high. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read and held while
+``reg_ack`` is high. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises the next request only
+after ``reg_ack`` has fallen. A request is first registered in ``reg_clk``, crosses into ``clk`` through two flops, and its
+completion crosses back through two flops, so a configuration access takes about three ``reg_clk`` cycles from request to
+acknowledge.
+
+Register map
+------------
+
+``reg_addr`` is a word address. Addresses not listed read as 0 and ignore writes, and are acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+     - Reset
+   * - 0x000
+     - ``ID``
+     - read only
+     - 0x4D460000 plus ``LANES``
+     - 0x4D460006 (or 0x4D460002)
+   * - 0x001
+     - ``STATUS``
+     - read, write 1 to clear
+     - bits 2:0, refused tap access of band 2 to 0 (sticky)
+     - 0
+   * - 0x010 to 0x012
+     - ``BAND_CONFIG`` of band 0 to 2
+     - read and write
+     - bits 11:0 gain, bit 16 ``qam64``, bits 23:20 step, bit 28 freeze
+     - gain 0x100, ``qam64`` 0, step 3, freeze 1 (0x10300100)
+   * - 0x100 + 32 b + m
+     - ``TAP`` of band ``b``, bin ``m``
+     - read and write
+     - write: bits 11:0 real part, bits 27:16 imaginary part; read: bits 23:12 of the accumulator's real and imaginary parts,
+       sign-extended into bits 15:12 and 31:28
+     - undefined
+
+``qam64`` selects 64-QAM when set and 16-QAM when clear. A ``BAND_CONFIG`` write takes effect at the next block boundary of
+the stage that uses each field (specification, adaptation), so a block never mixes two settings. Which block first sees it
+depends on where the write falls against the pipeline, within one block.
+
+Tap access
+----------
+
+A ``TAP`` access is performed only when the band's freeze bit is set and its lane pair has no update in progress or pending.
+A write then loads the accumulator of bin ``m`` with the tap in bits 23:12 and zeros below, and the tap in both tap banks. A
+read returns the accumulator's bits 23:12. Otherwise the access is refused: a write has no effect, a read returns 0, the
+band's ``STATUS`` bit is set, and the access is acknowledged as usual.
+
+A performed tap access uses the band's macros, which advance only in enabled cycles. Its acknowledge therefore waits while
+``adc_valid`` is low and follows a few enabled cycles after the request reaches ``clk``. Configuration, ``ID`` and ``STATUS``
+accesses never wait for ``adc_valid``.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - Host tap access and a lane update of the same band
+     - Never meet: the access is refused unless the band is frozen and its lanes idle, and the lanes start no update while
+       frozen.
+   * - Host tap write and the multiply reading the same band's taps
+     - The write lands in both banks at once, so blocks whose multiply overlaps the write may use old taps for some bins and
+       new taps for others. Blocks whose multiply starts after the acknowledge use the new taps.
+   * - ``BAND_CONFIG`` write and a block boundary of a stage
+     - The new value applies from the next boundary of that stage; the current block keeps the old value.
+   * - Freeze set while an update is in its 16-cycle write window
+     - The update in progress completes; the freeze governs the updates whose windows start after it.
+   * - ``STATUS`` write and a refused access
+     - Cannot meet, since the port performs one access at a time.
+   * - Two requests
+     - Cannot meet: the handshake admits one access at a time.
+
+Resets
+======
+
+``rst_n`` asserted (low) resets the ``clk`` domain: the datapath stops, ``b*_valid`` falls within two cycles and stays low,
+every configuration register returns to its reset value, and the register port acknowledges no request. A request raised or
+pending during this reset is performed after the reset ends and then acknowledged. Macro contents, including the taps, are
+undefined after it. Traffic starts again with hop 0 at the first enabled cycle after the reset ends, and symbols are valid
+from block 1 once taps are loaded.
+
+``reg_rst_n`` asserted alone resets only the ``reg_clk`` side of the register port: ``reg_ack`` falls, a request in flight is
+dropped without an acknowledge, and ``reg_req`` is ignored while the reset lasts. The datapath and the configuration
+registers are untouched. A request still high when the reset ends starts a new access, and a request raised in the first
+``reg_clk`` cycle after it is served as usual. A configuration write whose request was dropped by the reset may or may not
+have been performed.
+
+Scan
+====
+
+In scan shift (``scan_en`` = 1) both clocks come from the tester at 10 ns. Each ``scan_in`` pin feeds one of 8 chains whose
+lengths differ by at most one flop, and ``scan_out`` gives its last flop. The chain that holds the ``reg_clk`` flops passes a
+lockup latch where it enters them. In functional mode ``scan_out`` is driven by the chains' last flops and carries no
+meaning.

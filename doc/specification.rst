@@ -1,0 +1,342 @@
+=======================
+Moira-FDE specification
+=======================
+
+Moira-FDE equalizes one lane of a three-band CAP receiver in the frequency domain. It takes four 8-bit ADC samples per
+cycle at 1.41 GHz (5.64 GS/s), cuts them into 128-sample blocks that overlap by half, transforms each block once and gives
+a 32-bin window of the spectrum to each of three band units. Each band applies its gain and one adaptive tap per bin,
+returns to the time domain at two samples per symbol and slices eight symbols per block. The taps adapt by unconstrained
+block LMS from the decisions. One block is processed every 16 enabled cycles, so each band delivers one symbol every two
+enabled cycles (0.705 GBd, 12.7 Gb/s raw per lane with 64-QAM in every band).
+
+The block is hardened flat on ASAP7 as ``moira_fde`` with one parameter, ``LANES`` (2 or 6, default 6), the number of
+adaptation lanes. It contains 15 two-port register-file macros. The main clock ``clk`` runs at 709 ps and the register port
+clock ``reg_clk`` at 5 ns, asynchronous to it. The ports and registers are specified in the interface document
+(*Moira-FDE interface*), and the reference model in ``model/mfmodel`` defines every arithmetic step bit for bit.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Rate per enabled cycle
+   * - Input
+     - ``mf_input``
+     - registers the ADC word and valid, holds the previous hop in ``u_overlap``
+     - 4 samples
+   * - Forward FFT
+     - ``mf_fft64``
+     - 64-point complex FFT, radix-2\ :sup:`2` decimation in frequency, four-path feed-forward pipeline
+     - 4 points
+   * - Reorder
+     - ``mf_reorder``
+     - FFT output order to split order in ``u_bank0`` and ``u_bank1``
+     - 4 points
+   * - Split
+     - ``mf_split``
+     - real-spectrum split, bins 0 to 63, broadcast register
+     - 4 bins
+   * - Band (three)
+     - ``mf_band``
+     - window capture, gain, tap multiply, inverse FFT, discard, slicer, error, derotation
+     - 2 bins, 1 symbol per 2 cycles
+   * - 32-point FFT
+     - ``mf_fft32``
+     - radix-2\ :sup:`2` decimation in frequency, two-path pipeline, forward or inverse by parameter
+     - 2 points
+   * - Lane pair
+     - ``mf_lanes``
+     - error FFT, gradient, accumulator update, tap write
+     - 2 bins
+   * - Register port
+     - ``mf_regport``
+     - request/acknowledge handshake across ``reg_clk`` and ``clk``, configuration registers, host tap access
+     - one access
+   * - Wrappers
+     - ``mf_sram_64x64``, ``mf_sram_128x64``, ``mf_clock_gate``, ``mf_sync``
+     - the only modules that instantiate macros, clock-gate cells or synchronizer flops
+     -
+
+With six lanes there are three lane pairs (``g_lanes.g_pair[b].u_lanes``), one per band, and every band updates from every
+block. With two lanes one lane pair (``g_lanes.u_lanes``) serves band ``b mod 3`` in block ``b``, so each band updates
+once every three blocks. All three bands run in the same phase, so the shared lane pair sees back-to-back error frames.
+
+Signal processing
+=================
+
+Number formats and rounding
+---------------------------
+
+Every step works on each real component separately. Two operations recur:
+
+* ``rshift(v, s)`` is ``floor((v + 2^(s-1)) / 2^s)``, a right shift that rounds half up.
+* ``sat(v, w)`` clamps ``v`` to the range of a ``w``-bit two's complement word.
+
+A complex word packs the imaginary part above the real part (``{im, re}``), so a 12-bit complex value takes 24 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC sample
+     - 8 bits, two's complement
+   * - FFT data, bins, window, IFFT output
+     - 12-bit complex, integer scale
+   * - Twiddle
+     - 12 bits, 11 fraction bits
+   * - Gain
+     - 12 bits unsigned, 8 fraction bits (1.0 is 256)
+   * - Tap
+     - 12-bit complex, 10 fraction bits (1.0 is 1024)
+   * - Accumulator
+     - 24-bit complex, 22 fraction bits; the tap is bits 23:12
+   * - Soft symbol and output
+     - 8-bit I and Q
+   * - Scaled error word
+     - 12-bit complex
+
+Every radix-2 butterfly of both FFT sizes forms ``sat(rshift(a + b, 1), 12)`` and ``sat(rshift(a - b, 1), 12)``. A twiddle
+``W_M^e`` is stored as ``floor(2048 cos(2 pi e / M) + 0.5)`` and ``floor(-2048 sin(2 pi e / M) + 0.5)``, clamped to 12 bits.
+A product by a twiddle forms ``xr wr - xi wi`` and ``xr wi + xi wr`` at full precision and then ``sat(rshift(p, 11), 12)``.
+Multiplication by 1 (``e = 0``) is skipped, and multiplication by ``-j`` (``e = M/4``) is exact: ``(re, im)`` becomes
+``(im, sat(-re, 12))``. The inverse transform uses the conjugate twiddles and ``+j`` in place of ``-j``.
+
+Radix-2\ :sup:`2` transform
+---------------------------
+
+Both transforms are decimation in frequency, arranged as radix-2\ :sup:`2` groups. A group of size ``M`` acts on every
+aligned run of ``M`` positions ``p``, with ``j = p mod M``:
+
+#. A butterfly of span ``M/2`` on the pairs ``(j, j + M/2)``, after which the positions ``3M/4 <= j < M`` are multiplied
+   by ``-j``.
+#. A butterfly of span ``M/4`` inside each half.
+#. Where a further stage follows, the twiddle ``W_M^(n r(q))`` with ``q = j div (M/4)``, ``n = j mod (M/4)`` and
+   ``r = (0, 2, 1, 3)``.
+
+The 64-point FFT has the groups 64, 16 and 4. The 32-point FFT has the groups 32 and 8 and a last butterfly of span 1.
+Position ``p`` then holds bin ``bitrev(p)``. With one halving per stage the forward 64-point result is the DFT divided by
+64 and the forward 32-point result the DFT divided by 32. The first butterfly stage of the inverse 32-point FFT saturates
+its sum and difference without halving, so the inverse result is the inverse DFT divided by 16. This lets the bins before
+the inverse transform run at half the level, and a 64-QAM band no longer clips there (the link figures show the effect).
+
+Overlap-save front end and split
+--------------------------------
+
+Block ``b`` holds the real samples ``s[64b-64]`` to ``s[64b+63]``, of which the second 64 (hop ``b``) are new. The samples
+enter MSB-aligned (``x = 16 s``) and are packed as ``z[n] = x[2n] + j x[2n+1]``, so the first butterfly pairs ``z[n]``
+from the previous hop with ``z[n+32]`` from the current one. The overlap buffer therefore delays by exactly one hop, and the
+transform of a block starts with its first new sample.
+
+The split recovers the 128-point spectrum of the real block. For ``k`` = 0 to 63, with ``Z[64] = Z[0]``:
+
+#. ``a = Z[k]`` and ``z = Z[64-k]``.
+#. ``A = a + conj(z)`` and ``B = a - conj(z)``, each halved and saturated as in a butterfly. The conjugate is folded into the
+   sums, so the imaginary parts are ``ai - zi`` and ``ai + zi`` and no negation saturates.
+#. ``T`` is ``B`` times ``W_128^k`` (exact for ``k`` = 0 and 32), and ``C = -j T``.
+#. ``X[k] = sat(rshift(A + C, 1), 12)``.
+
+``X`` is the 128-point DFT of the block divided by 128. Bin 64 is dropped.
+
+Band plan
+---------
+
+The bin spacing is 44.06 MHz. Band ``c`` is centered on bin 12, 32 or 52 (0.529, 1.410 and 2.291 GHz). The spacing of 20
+bins (881 MHz) holds the RRC-shaped width of 0.705 x 1.05 = 0.740 GHz and a guard band of 141 MHz, and the outer bands keep
+159 MHz from DC and from Nyquist. Window slot ``m`` (0 to 31) of band ``c`` holds bin ``c + m`` for ``m < 16`` and bin
+``c + m - 32`` above, which is the baseband index ``m = (k - c) mod 32``. Bins outside 0 to 63 read as zero, since they lie
+in the matched filter's stopband. The centers are even, so the shift to baseband needs no phase correction from block to
+block.
+
+Band processing
+---------------
+
+#. Gain: ``Y1 = sat(rshift(X g, 8), 12)``.
+#. Tap: ``Y2 = Y1 W[m]`` at full precision, then ``sat(rshift(p, 10), 12)`` per component.
+#. The inverse 32-point FFT of ``Y2`` gives ``y[n]`` at 1.41 GS/s. The samples ``n`` = 0 to 15 carry the circular wrap of the
+   overlap and are discarded.
+#. Soft symbol ``i`` (0 to 7) is ``s[i] = sat(y[16 + 2i], 8)``. The 12-bit word is saturated, not divided, so that the gain
+   and tap binary points leave the slicer levels well inside 8 bits.
+#. The slicer decides per axis. For 16-QAM ``d = clamp(64 floor(v / 64) + 32, -96, 96)`` (levels 32 and 96). For 64-QAM
+   ``d = clamp(32 floor(v / 32) + 16, -112, 112)`` (levels 16, 48, 80 and 112). A value on a decision boundary goes up.
+#. The error is ``e = d - s``, and the scaled error word ``sat(16 e, 12)`` keeps the small errors through the five halvings
+   of the error FFT.
+#. The output symbol removes the carrier phase of the CAP pulse. A CAP transmitter sends the same passband pulse for every
+   symbol, so after the shift by the band center symbol ``i`` is turned by ``exp(-j 2 pi fc i T)``. With ``fc T = c / 16``
+   that is a quarter turn per symbol in bands 0 and 2 and none in band 1, and eight symbols make whole turns, so the pattern
+   repeats every block. The output is ``s[i] (-j)^i`` in band 0, ``s[i]`` in band 1 and ``s[i] j^i`` in band 2, each product
+   exact with 8-bit saturation. The slicer, the error and the LMS work on ``s``, whose QAM grid is the same after a quarter
+   turn.
+
+Adaptation
+----------
+
+The error frame of a block is zero for ``n < 16`` and holds the scaled error of symbol ``i`` at ``n = 16 + 2i`` with zeros
+between. A forward 32-point FFT gives ``E[m]``. The gradient is ``G[m] = conj(X[m]) E[m]`` at full precision, where ``X`` is
+the window bin as broadcast (before the gain, so the gain only scales the step) of the same block. Each accumulator takes
+
+``acc[m] = sat(acc[m] + G[m] 2^(8 - step), 24)``
+
+per component, where the product is a left shift for ``step <= 8`` and ``rshift(G, step - 8)`` above. The tap is
+``acc[m][23:12]``.
+
+An update from block ``b`` is applied from the multiply of block ``b + 6`` on. Its 16 accumulator and tap writes fill the 16
+enabled cycles that start at the band's block boundary ``b + 5``, and the tap bank flips at boundary ``b + 6``, so every
+applied tap set comes from exactly one update. The freeze bit and the step in force at boundary ``b + 4`` govern that update, since its accumulator reads start a few
+cycles before boundary ``b + 5``.
+Freeze stops every accumulator write, tap write and bank change, and it comes out of reset set. Gain takes effect at the
+block boundary of the multiply, and the QAM order when the slicer starts a block, so a block never mixes two settings.
+
+Block 0 is the first block after reset. Its previous hop was never written, so its symbols are never valid and it never
+updates the taps. Symbols are valid from block 1, and their values are defined once the host has loaded the taps.
+
+Link figures
+------------
+
+The model's link study (``python3 model/cap_link.py``) sends three CAP bands from a time-domain transmitter with the same
+RRC pulse (roll-off 0.05) for every symbol: 16-QAM in bands 0 and 2 and 64-QAM in band 1, at an ADC level of 32 LSB rms.
+The channel is a Gaussian optical low-pass with its 3 dB point at 3.0 GHz and a delay of 0.05 samples, with white noise at
+30 dB. The taps start as the matched filter (peak 1.5) with gains that put the symbols on the slicer levels, and freeze is
+released at block 50. The table gives the SNR at the slicer after 3000 blocks at step 3 with six lanes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Frozen matched taps, bands 0 / 1 / 2
+     - After adaptation
+     - Blocks to within 1 dB
+     - Symbol errors
+   * - seed 1, 30 dB
+     - 25.0 / 20.2 / 16.9 dB
+     - 28.5 / 28.6 / 27.5 dB
+     - 200 / 350 / 200
+     - 0 of 12,000 per band
+   * - seed 2, 30 dB
+     -
+     - 28.6 / 28.5 / 27.4 dB
+     - 250 / 250 / 200
+     - 0
+   * - seed 1, 40 dB
+     -
+     - 31.3 / 31.6 / 30.9 dB
+     - 300 / 650 / 500
+     - 0
+
+The output symbols equal the transmitted ones in all three bands, delayed by four symbols, which confirms the derotation.
+The fixed-point model loses 0.04 to 0.23 dB against a floating-point run with the same taps. The bin-sampled RRC itself
+limits the frozen SNR to about 28.3 dB without a channel. Step 3 is the reset value: step 0 diverges, step 4 gains under
+0.1 dB but settles later, and steps 8 and above leave symbol errors in band 1. Two lanes give 28.4 / 28.3 / 27.3 dB. The
+gains of the study (0x4D7, 0x52C and 0x5DC at 32 LSB rms) leave room for an ADC level down to about 12 LSB rms.
+
+Memories
+========
+
+All 15 macros are the kit's two-port register files with bit masks, ``fakeregfile_64x64`` (8.36 x 28.0 um) and
+``fakeregfile_128x64`` (8.36 x 33.6 um), each behind a wrapper. Their pins are on the west edge in M4. The kit's behavioral
+model has the wrong ports, so the project's own models stand in ``tb/macros``. Their Liberty views are typical only, so
+timing derates them by 10%, and every figure that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Word
+   * - ``u_input/u_overlap``
+     - 64x64
+     - previous hop of input words
+     - one input word, address = cycle of the hop
+   * - ``u_reorder/u_bank0``, ``u_bank1``
+     - 128x64
+     - FFT output of two blocks, each block spread over both banks
+     - points ``j`` and ``j+32``
+   * - ``u_band*/u_spectrum``
+     - 128x64
+     - window bins of the last 8 blocks
+     - bins ``m`` and ``m+16``
+   * - ``u_band*/u_taps``
+     - 64x64
+     - active and shadow tap sets
+     - taps ``m`` and ``m+16``
+   * - ``u_band*/u_accum0``, ``u_accum1``
+     - 64x64
+     - accumulators of bins 0 to 15 and 16 to 31
+     - one bin
+
+The wrapper registers every macro input beside the pins and every read word before any logic, and clocks the macro through
+its own clock gate, so nothing happens at a macro in a disabled cycle. An address presented in enabled cycle ``c`` is read at
+the end of ``c + 1`` and the word is available in cycle ``c + 3``. A write presented in cycle ``c`` is seen by any read
+presented later. Each port is used at most once per enabled cycle.
+
+Reorder mapping
+---------------
+
+The forward FFT delivers ``Z[r]``, ``Z[r+32]``, ``Z[r+16]`` and ``Z[r+48]`` in output cycle ``u``, with ``r`` the 4-bit
+reversal of ``u``. The reorder stores word ``j`` = (``Z[j]``, ``Z[j+32]``) for ``j`` = 0 to 31 in bank
+``(j + (j >> 4)) mod 2``, with the block's parity in the address MSB. Each cycle writes words ``r`` and ``r + 16``, which lie
+in different banks. The split reads words 0 and 16 in its cycle 0, and words ``t`` and ``32 - t`` in cycle ``t`` = 1 to 15,
+which also lie in different banks and hold the pairs ``(t, 64 - t)`` and ``(32 + t, 32 - t)``. The broadcast therefore carries
+bins (``t``, ``32 - t``, ``32 + t``, ``64 - t``) in cycle ``t`` and (0, 32, 48, 16) in cycle 0. A block is read while the next
+one is written, so every bank sees one write and one read per cycle (finding DR-1 of the design review).
+
+Host access to taps
+-------------------
+
+The host reaches the taps and accumulators only while the band is frozen and its lane pair is idle, when the lanes leave the
+ports free. A host tap write also writes the accumulator (the tap in bits 23:12, zeros below) and the tap in both banks. A host
+read is served from the accumulator. While the band is not frozen a tap access has no effect, a read returns zero, and a
+sticky status bit records the refusal. A tap access uses the macros, so it completes only in enabled cycles and its
+acknowledge waits while ``adc_valid`` is low.
+
+Clocks, enable, reset and modes
+===============================
+
+Enable
+------
+
+``adc_valid`` is registered once at the west edge and then again in one replica per placement region
+(``enable_replica_q``), which synthesis keeps. The ADC word is delayed by one more register to match. A replica that is high
+in cycle ``c`` lets the edge at the end of ``c`` advance every datapath register, SRAM port and adaptation state of its
+region. Every datapath and adaptation register bank sits behind an ``mf_clock_gate`` whose enable is the replica, ANDed
+with the bank's own condition where it has one, and ORed with the synchronized reset. The test enable of every gate is
+``scan_en``. The input and enable registers, the reset synchronizers, the register port and the configuration registers are
+clocked every cycle, so reset and register accesses work while ``adc_valid`` is low. Band outputs are valid only in enabled
+cycles (``b*_valid`` is the output register ANDed with the replica), so each symbol is transferred exactly once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Replica
+     - Region
+   * - 0
+     - input and overlap buffer
+   * - 1
+     - forward FFT
+   * - 2
+     - reorder
+   * - 3
+     - split and broadcast
+   * - 4 to 6
+     - bands 0 to 2
+   * - 7 to 9
+     - lane pairs 0 to 2 (7 alone with two lanes)
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain. Each is synchronized by two flops and then used
+synchronously, because the kit's scan flops have no asynchronous reset. A reset clears every control register (start and
+valid flags, counters, state machines, configuration); datapath registers and macro contents are undefined after reset.
+
+Modes
+-----
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and both clocks come from the tester at 10 ns, timed
+together. Full scan uses 8 chains whose lengths differ by at most one flop, stitched by placement after global placement.
+The ``reg_clk`` flops sit at the tail of one chain behind a lockup latch.
