@@ -1,0 +1,1 @@
+from . import exact, fixed, fft, split
