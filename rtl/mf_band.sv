@@ -4,6 +4,7 @@ module mf_band #(
   input  logic         clk,
   input  logic         reset,
   input  logic         enable,
+  input  logic         output_enable,
   input  logic         scan_en,
 
   input  logic [95:0]  bin_data,
@@ -325,6 +326,7 @@ module mf_band #(
     .clk              (clk),
     .reset            (reset),
     .enable           (enable),
+    .output_enable    (output_enable),
     .scan_en          (scan_en),
     .fft_start        (time_start),
     .fft_block_valid  (time_block_valid),

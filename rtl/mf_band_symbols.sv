@@ -4,6 +4,7 @@ module mf_band_symbols #(
   input  logic        clk,
   input  logic        reset,
   input  logic        enable,
+  input  logic        output_enable,
   input  logic        scan_en,
   input  logic        fft_start,
   input  logic        fft_block_valid,
@@ -235,7 +236,7 @@ module mf_band_symbols #(
     error_data_q <= {saturate12(13'(error_im) <<< 4), saturate12(13'(error_re) <<< 4)};
   end
 
-  assign symbol_valid = symbol_valid_q & enable;
+  assign symbol_valid = symbol_valid_q & output_enable;
   assign symbol_i = symbol_i_q;
   assign symbol_q = symbol_q_q;
   assign error_valid = error_valid_q;

@@ -71,6 +71,7 @@ module band_tb;
       .clk                  (clk),
       .reset                (reset),
       .enable               (enable),
+      .output_enable        (enable),
       .scan_en              (1'b0),
       .bin_data             (bin_data),
       .bin_start            (bin_start),
