@@ -1,0 +1,198 @@
+=======================
+Moira-FDE verification
+=======================
+
+The top-level testbench ``moira_fde_tb`` drives one ``moira_fde`` (instance ``dut``, default parameters) through its ports
+alone and compares every symbol of every band, bit for bit, with the vectors that the reference model writes into
+``tests/cases``. It is written from the specification and the interface document, and never looks inside the design. The
+macros are simulated by the project's behavioral models in ``tb/macros``.
+
+Structure
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Role
+   * - ``moira_fde_tb``
+     - clocks, resets, the runs, port rules checked in every cycle, watchdog and verdict
+   * - ``tb_adc_source``
+     - presents the case's ADC words, one per enabled cycle, and chooses where ``adc_valid`` drops
+   * - ``tb_register_host``
+     - four-phase register accesses on ``reg_clk``, with time-outs and handshake order checks
+   * - ``tb_band_checker``
+     - one per band: symbol count, spacing, latency and comparison against the case's alternatives
+
+The simulator reads the file list ``tb/moira_fde_tb.f``, which finds the RTL and macro models by module name. Sign-off runs
+the bench as ``design.json`` lists it.
+
+Clocks and resets
+-----------------
+
+``clk`` takes its period from ``+period_ns`` (0.709 ns when absent), split into whole picoseconds. ``reg_clk`` runs at 5 ns and
+starts 1.3 ns after time zero, so the phase between the two clocks drifts through every value during a run. Both resets are
+asserted from time zero with ``adc_valid`` low. ``reg_rst_n`` is released first, then ``rst_n``, each away from any clock
+edge.
+
+Stimulus
+--------
+
+Word ``n`` of ``adc.hex`` is presented in the ``n``-th enabled cycle after reset, and in cycles with ``adc_valid`` low the
+source drives other data, which the design must ignore. The source has three modes:
+
+* held low;
+* traffic, at full rate or with ``adc_valid`` dropped in about one cycle in ``k`` by a seeded xorshift generator (``+seed=N``,
+  default 1), so Verilator and the team's simulator see the same pattern;
+* gated, one enabled cycle in 16 and only while a register request is up.
+
+Tap accesses complete only in enabled cycles and one access takes 9 to 12 ``reg_clk`` cycles, so the 96 tap writes are made
+in gated mode. They then take about 400 words instead of about 6,000, and every case leaves room for them before its first
+compared block. The bench fails a run whose taps are not in place by word ``16 C`` of the stream.
+
+Each band's event write (``meta`` words 7 to 9 and 13 to 15) is issued when the stream reaches its word. When the next event
+falls within 256 words, ``adc_valid`` is held low during the write, so that every event lands at its own word although one
+access takes about 65 cycles of ``clk``. Events further apart are written into running traffic.
+
+Checks
+======
+
+Every run makes the following checks. A failed check prints a line beginning ``BENCH FAIL`` with the band, block, symbol and
+values where they apply. The run stops after 20 failures and ends with ``$error``. Otherwise its last line is ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - symbols
+     - Every symbol of blocks ``C`` to ``B - 1`` equals the case's value in at least one alternative that agreed with every
+       earlier symbol of that band. Each band keeps its own set of alternatives.
+   * - blocks
+     - Each band completes exactly the blocks that the run expects. The ``k``-th group of eight symbols after a reset is block
+       ``k``, so block 0 must never appear.
+   * - spacing
+     - Consecutive symbols of a band are exactly two enabled cycles apart, which gives eight symbols per block of 16.
+   * - enable
+     - ``b*_valid`` is high only in enabled cycles. The enable of a cycle at the outputs is ``adc_valid`` two cycles earlier,
+       because the input register and the enable replica are clocked every cycle.
+   * - bands in step
+     - ``b0_valid``, ``b1_valid`` and ``b2_valid`` are equal in every cycle.
+   * - latency
+     - The first symbol of every block follows its first new sample by at most 136 enabled cycles.
+   * - reset
+     - No ``b*_valid`` from the fourth ``clk`` edge after ``rst_n`` falls, while it is low, and between its release and the
+       first block of the new stream. The three edges allowed are the two synchronizer flops and the output register.
+   * - unknowns
+     - ``b*_valid`` and ``reg_ack`` are never X or Z once the first reset has acted (four-state simulation only).
+   * - handshake
+     - ``reg_ack`` rises only for a request, falls only after the request has fallen, and ``reg_rdata`` holds while
+       ``reg_ack`` is high after a read. Every access is acknowledged within 200 ``reg_clk`` cycles, and ``reg_ack`` falls
+       within 200 cycles after ``reg_req``.
+   * - registers
+     - ``BAND_CONFIG`` reads back every written field (gain, ``qam64``, step, freeze). ``ID`` is 0x4D460006 or 0x4D460002, and
+       the case must be made for the same lane count.
+   * - watchdog
+     - The run ends within twice the case's word count plus 80,000 cycles of ``clk``.
+
+The latency of block ``k`` of a stream is ``e - 16 k + 2``, where ``e`` is the number of enabled cycles counted at the outputs
+from the start of the stream to the cycle of the block's first symbol. The term 2 counts the two register stages ahead of the
+enable, which are clocked every cycle.
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - ``adc_valid``
+     - Sequence and checks beyond those of every run
+   * - ``workload``
+     - adapt
+     - drops 1 in 64
+     - Configuration before traffic, taps while frozen, freeze released by the three event writes, LMS from then on. Every
+       block from ``C`` compared. Prints the figures below and gives the activity for power.
+   * - ``frozen``
+     - frozen
+     - full rate
+     - The whole case, 520 compared blocks.
+   * - ``config``
+     - config
+     - drops 1 in 64
+     - Gain and ``qam64`` written in running traffic, each band compared against its alternatives.
+   * - ``saturate``
+     - saturate
+     - full rate
+     - Full-scale input at the highest gain.
+   * - ``stalls``
+     - adapt
+     - drops 1 in 3
+     - As ``workload``, with the adaptation running under frequent enable drops.
+   * - ``valid_low``
+     - frozen
+     - held low, then full rate
+     - Both resets, ``ID``, reset values of ``BAND_CONFIG`` and ``STATUS``, and configuration, all acknowledged while
+       ``adc_valid`` stays low. A tap write and later a tap read are raised with ``adc_valid`` low. Neither may be acknowledged
+       within 40 ``reg_clk`` cycles, and both must complete once it returns. The read returns the tap. After block ``C + 2``
+       ``adc_valid`` is held low for 300 cycles in the middle of a block. Blocks ``C`` to ``C + 23`` compared.
+   * - ``reset_main``
+     - frozen
+     - drops 1 in 64
+     - An ``ID`` read raised while ``rst_n`` is low is not acknowledged before its release and returns ``ID`` after it.
+       After blocks ``C`` to ``C + 11`` are compared, ``rst_n`` alone is asserted for 60 cycles in traffic with no access in
+       flight, and ``reg_ack`` must stay low. A ``BAND_CONFIG`` read in the first ``reg_clk`` cycle after the release returns
+       its reset value, and so do the other configuration registers and ``STATUS``. The bench reconfigures, resumes at word
+       48 (hop 3) of the case, reloads the taps and compares again up to block ``C + 11``.
+   * - ``reset_reg``
+     - frozen
+     - drops 1 in 64
+     - ``reg_rst_n`` alone is asserted two ``reg_clk`` cycles into an ``ID`` read, whose request the host then drops. No
+       ``reg_ack`` from the third edge of the reset on and none after it, until a ``BAND_CONFIG`` read in the first
+       ``reg_clk`` cycle after the release, which must return that register's value. A second reset is asserted before a
+       request that stays high across its release. That access must be acknowledged only after the release and with the
+       right data. The outputs are compared throughout, blocks ``C`` to ``C + 29``.
+   * - ``refused``
+     - adapt
+     - drops 1 in 64, gated for accesses
+     - Reads back all 96 taps while frozen (sign-extended tap values) and checks ``STATUS`` is 0. Twelve blocks after the
+       freeze release, writes the complement of every tap and reads every tap of every band. Each write has no effect and each
+       read returns 0. ``STATUS`` sets each band's bit at its first refusal, keeps it, and clears only the bits written with 1.
+       ``ID`` ignores a write. Eight unmapped addresses (0x002, 0x00F, 0x013, 0x01F, 0x0FF, 0x160, 0x1FF and 0x3FF) read 0
+       after a write of all ones. The adapted outputs stay exact for 16 blocks after the last access.
+
+A mid-traffic reset of the ``clk`` domain restarts the block numbering. The ``frozen`` case is memoryless, so after the reset
+the stream may start at any hop-aligned word ``16 h`` and its block ``k`` is compared with the case's block ``h + k``, from the
+first block whose multiply starts after the reloaded taps are in place.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run
+     - Meaning
+   * - ``cycles``
+     - every run
+     - ``clk`` cycles simulated
+   * - ``sym_per_kcycle``
+     - ``workload``
+     - symbols of all three bands per 1000 enabled cycles, over the whole blocks from ``C`` to ``B - 2`` (1500 at the
+       specified rate)
+   * - ``sample_to_symbol_cycles``
+     - ``workload``
+     - the worst latency over bands and blocks, as defined above (limit 136)
+   * - ``steady_start_ns``, ``steady_end_ns``
+     - ``workload``
+     - simulation time of the first symbol of block ``C`` and of block ``B - 1``, the window for power
+
+Not covered
+===========
+
+The bench does not override parameters, so the two-lane build is not simulated here, and the ``adapt_lanes2`` case is
+unused. The ``qam64`` change of the ``config`` case is not visible at the outputs, because the symbols are soft and the band
+is frozen, so only the ``adapt`` case checks the slicer (band 1 in 64-QAM, bands 0 and 2 in 16-QAM). No run changes the step
+or sets freeze again in running traffic, and no run writes taps in traffic that differ from the case's taps.

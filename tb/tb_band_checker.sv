@@ -1,0 +1,163 @@
+`timescale 1ns/1ps
+
+module tb_band_checker #(
+  parameter int BAND = 0,
+  parameter int EXPECTED_MAX = 1 << 20,
+  parameter int LATENCY_LIMIT = 136,
+  parameter int PRINT_LIMIT = 8
+) (
+  input  logic        clk,
+  input  logic        enabled,
+  input  int          enabled_count,
+  input  logic        valid,
+  input  logic [7:0]  sym_i,
+  input  logic [7:0]  sym_q
+);
+
+  logic [15:0] expected [0:EXPECTED_MAX-1];
+  int blocks = 0;
+  int alternatives = 1;
+  int failures = 0;
+
+  // stream state since the last restart
+  bit active = 1'b0;
+  int base = 0;
+  int block_offset = 0;
+  int first_compared = 0;
+  int end_compared = 0;
+  int symbol_count = 0;
+  int last_relative = 0;
+  logic [63:0] alive = '1;
+
+  // results
+  int blocks_compared = 0;
+  int worst_latency = -1;
+  int rate_from_block = 0;
+  int rate_to_block = 0;
+  int rate_from = -1;
+  int rate_to = -1;
+  int rate_symbols = 0;
+  real rate_from_time = 0.0;
+  real rate_to_time = 0.0;
+
+  task automatic load(input string path, input int block_count, input int alternative_count);
+    if (alternative_count < 1 || alternative_count > 64 || alternative_count * block_count * 8 > EXPECTED_MAX) begin
+      $display("BENCH FAIL %s: %0d alternatives of %0d blocks do not fit the bench", path, alternative_count, block_count);
+      $error("expected symbols");
+      $finish;
+    end
+    $readmemh(path, expected, 0, alternative_count * block_count * 8 - 1);
+    blocks = block_count;
+    alternatives = alternative_count;
+  endtask
+
+  // post-reset block k is compared with expected block k + offset, if it lies in [first, end)
+  task automatic restart(input int enabled_base, input int offset, input int first, input int last);
+    base = enabled_base;
+    block_offset = offset;
+    first_compared = first;
+    end_compared = last;
+    symbol_count = 0;
+    alive = '0;
+    for (int a = 0; a < alternatives; a++) alive[a] = 1'b1;
+    active = 1'b1;
+  endtask
+
+  task automatic stop();
+    active = 1'b0;
+  endtask
+
+  task automatic rate_window(input int from_block, input int to_block);
+    rate_from_block = from_block;
+    rate_to_block = to_block;
+  endtask
+
+  function automatic string alive_list();
+    string text;
+    text = "";
+    for (int a = 0; a < alternatives; a++) begin
+      if (alive[a]) text = {text, $sformatf(" %0d", a)};
+    end
+    return text;
+  endfunction
+
+  always @(posedge clk) begin
+    int relative;
+    int block;
+    int index;
+    int latency;
+    int expected_block;
+    logic [63:0] agree;
+    logic [15:0] got;
+    if (active && valid === 1'b1) begin
+      relative = enabled_count - base;
+      block = 1 + symbol_count / 8;
+      index = symbol_count % 8;
+      got = {sym_q, sym_i};
+
+      if (enabled !== 1'b1) begin
+        failures++;
+        if (failures <= PRINT_LIMIT)
+          $display("BENCH FAIL band %0d block %0d symbol %0d: valid in a cycle that is not enabled", BAND, block, index);
+      end
+
+      // one symbol per two enabled cycles
+      if (symbol_count > 0 && relative != last_relative + 2) begin
+        failures++;
+        if (failures <= PRINT_LIMIT)
+          $display("BENCH FAIL band %0d block %0d symbol %0d: %0d enabled cycles after the previous symbol, expected 2",
+                   BAND, block, index, relative - last_relative);
+      end
+      last_relative = relative;
+
+      // first new sample of the block at the port to its first symbol
+      if (index == 0) begin
+        latency = relative - 16 * block + 2;
+        if (latency > worst_latency) worst_latency = latency;
+        if (latency > LATENCY_LIMIT) begin
+          failures++;
+          if (failures <= PRINT_LIMIT)
+            $display("BENCH FAIL band %0d block %0d: first symbol %0d enabled cycles after its first new sample, limit %0d",
+                     BAND, block, latency, LATENCY_LIMIT);
+        end
+        if (block == rate_from_block) begin
+          rate_from = relative;
+          rate_from_time = $realtime;
+          rate_symbols = 0;
+        end
+        if (block == rate_to_block) begin
+          rate_to = relative;
+          rate_to_time = $realtime;
+        end
+      end
+      if (block >= rate_from_block && block < rate_to_block) rate_symbols++;
+
+      // compare against every alternative still in the running
+      expected_block = block + block_offset;
+      if (expected_block >= first_compared && expected_block < end_compared) begin
+        agree = '0;
+        for (int a = 0; a < alternatives; a++) begin
+          if (alive[a] && expected[(a * blocks + expected_block) * 8 + index] === got) agree[a] = 1'b1;
+        end
+        if (agree == '0) begin
+          failures++;
+          if (failures <= PRINT_LIMIT) begin
+            for (int a = 0; a < alternatives; a++) begin
+              if (alive[a])
+                $display("BENCH FAIL band %0d block %0d symbol %0d: got i %0d q %0d, alternative %0d expects i %0d q %0d",
+                         BAND, expected_block, index, $signed(sym_i), $signed(sym_q), a,
+                         $signed(expected[(a * blocks + expected_block) * 8 + index][7:0]),
+                         $signed(expected[(a * blocks + expected_block) * 8 + index][15:8]));
+            end
+          end
+        end else begin
+          alive = agree;
+        end
+        if (index == 7) blocks_compared++;
+      end
+
+      symbol_count++;
+    end
+  end
+
+endmodule
