@@ -1,0 +1,62 @@
+# tool invocations of the block's flow
+# Makefile includes this file after it has set the stage paths and stamps.
+
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+export FLOW_HOOKS := tools/hooks
+
+timed = /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(@D)/$(1).time
+layout = $(call timed,$(1)) $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit -log $(@D)/$(1).log $(2) > /dev/null
+
+# synthesis
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call timed,synth) $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log | tail -3; cat $(@D)/synth.time
+
+# floorplan, power grid and scan flops
+$(FLOORPLAN_DB): $(FLOORPLAN_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout,floorplan,$(FLOW_BLOCK)/floorplan.tcl) || { tail -30 $(@D)/floorplan.log; exit 1; }
+	@cat $(@D)/floorplan.time
+
+# placement, scan stitch and timing repair
+$(PLACE_DB) $(PLACE_DEF) &: $(PLACE_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout,place,$(FLOW_BLOCK)/place.tcl) || { tail -30 $(@D)/place.log; exit 1; }
+	@cat $(@D)/timing_summary.rpt $(@D)/place.time
+
+$(CLOCK_DB): $(CLOCK_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout,clock,$(FLOW_BLOCK)/clock.tcl) || { tail -30 $(@D)/clock.log; exit 1; }
+	@cat $(@D)/timing_summary.rpt $(@D)/clock.time
+
+$(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout,route,$(FLOW_BLOCK)/route.tcl) || { tail -30 $(@D)/route.log; exit 1; }
+	@cat $(@D)/timing_summary.rpt $(@D)/route.time
+
+$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout,final,$(FLOW_BLOCK)/eco.tcl) || { tail -30 $(@D)/final.log; exit 1; }
+	@cat $(@D)/final.time
+
+# early static drop, fed at the bump sites
+$(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha
+	@mkdir -p $(@D)
+	$(call layout,ir,scripts/ir_estimate.tcl) || { tail -30 $(@D)/ir.log; exit 1; }
+	@cat $@
+
+# project checks on the placed design
+check-floorplan: $(PLACE_DB)
+	@mkdir -p $(BUILD)/checks
+	@$(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit -log $(BUILD)/checks/floorplan.log scripts/check_floorplan.tcl > /dev/null || { tail -40 $(BUILD)/checks/floorplan.log; exit 1; }
+	@cat $(BUILD)/checks/floorplan.rpt
+
+timing: $(PLACE_DB)
+	@mkdir -p $(BUILD)/checks
+	@STAGE_DB=$(PLACE_DB) $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit -log $(BUILD)/checks/timing.log scripts/timing_summary.tcl > /dev/null
+	@cat $(BUILD)/checks/timing_summary.rpt
