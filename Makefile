@@ -1,0 +1,111 @@
+DESIGN ?= moira_fde
+THREADS ?= 8
+
+RTL_DIR ?= rtl
+RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
+SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
+SIGNOFF_SDC_DIR ?= /opt/signoff
+
+BUILD ?= build/$(DESIGN)
+PICTURE ?= doc/images/$(DESIGN)_placed.png
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LIB := flow/lib
+FLOW_BLOCK := flow/$(DESIGN)
+
+export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR PLATFORM_DIR FLOW_LIB FLOW_BLOCK
+
+# libraries
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_GROUPS := AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
+cell_libs = $(foreach group,$(CELL_GROUPS),$(LIB_DIR)/asap7sc7p5t_$(subst %,$(1)_$(2)_nldm,$(group)))
+MACROS := fakeregfile_64x64 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# synthesis sees RVT and LVT only; layout may add SLVT where a path needs it
+SYNTH_CELL_LIBS := $(call cell_libs,RVT,SS) $(call cell_libs,LVT,SS)
+SLOW_LIBS := $(SYNTH_CELL_LIBS) $(call cell_libs,SLVT,SS)
+FAST_LIBS := $(call cell_libs,RVT,FF) $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC* DFFHQx4* DFFLQx4* DFFASRHQN*
+SYNTH_EFFORT ?= medium
+
+export SYNTH_CELL_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LIBS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
+export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
+export SYNTH_CELL_LEFS := $(CELL_LEFS)
+
+SYNTH_DIR := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+CLOCK_DIR := $(BUILD)/clock
+ROUTE_DIR := $(BUILD)/route
+FINAL_DIR := $(BUILD)/final
+IR_DIR := $(BUILD)/ir
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CLOCK_DIR ROUTE_DIR FINAL_DIR IR_DIR
+
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
+PLACE_DB := $(PLACE_DIR)/$(DESIGN).odb
+PLACE_DEF := $(PLACE_DIR)/$(DESIGN).def
+CLOCK_DB := $(CLOCK_DIR)/$(DESIGN).odb
+ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
+FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
+export NETLIST FLOORPLAN_DB PLACE_DB PLACE_DEF CLOCK_DB ROUTE_DB FINAL_DB
+
+BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl)
+
+.PHONY: all synth floorplan place clock route final picture ir check-floorplan timing slvt clean FORCE
+all: place
+
+synth: $(NETLIST)
+floorplan: $(FLOORPLAN_DB)
+place: $(PLACE_DB)
+clock: $(CLOCK_DB)
+route: $(ROUTE_DB)
+final: $(FINAL_DB)
+picture: $(PICTURE)
+ir: $(IR_DIR)/ir.rpt
+
+# content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# runs again on new content and never on a new date alone.
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stage input changed: $@"; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
+
+$(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/power.tcl $(FLOW_BLOCK)/scan.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+
+$(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/place.tcl $(FLOW_BLOCK)/scan.tcl scripts/timing_summary.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+
+$(CLOCK_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/clock.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+
+$(ROUTE_DIR)/inputs.sha: $(CLOCK_DB) FORCE
+	$(call stamp,$(CLOCK_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/route.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+
+$(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
+	$(call stamp,$(ROUTE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/eco.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+
+$(IR_DIR)/inputs.sha: $(PLACE_DB) FORCE
+	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) scripts/ir_estimate.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+
+include tools/tools.mk
+
+# picture of the placed design
+$(PICTURE): $(PLACE_DEF) scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash -no_init scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)

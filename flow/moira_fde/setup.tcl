@@ -1,0 +1,64 @@
+foreach library [glob $::env(FLOW_LIB)/*.tcl] {
+  source $library
+}
+
+namespace eval ::flow {
+  variable block_dir $::env(FLOW_BLOCK)
+
+  # floorplan
+  variable utilization 0.63
+  variable aspect 2.0
+  variable min_core_height 108.0
+  # core width and height in um once the outline is frozen; empty derives it
+  variable core_size {}
+  variable core_margin 2.16
+  variable front_share 0.25
+  variable channel 16.0
+  variable macro_halo 1.0
+  variable tap_cell TAPCELL_ASAP7_75t_R
+  variable tap_distance 25
+
+  # macro masters and their instances
+  variable narrow_macro fakeregfile_64x64
+  variable tall_macro fakeregfile_128x64
+  variable bands {0 1 2}
+  variable band_macro {g_band\[%d\].u_band.%s.*}
+
+  # layers
+  variable signal_layers M2-M7
+  variable clock_layers M4-M7
+  variable pin_layer_horizontal M4
+  variable pin_layer_vertical M5
+  variable clock_layer M5
+  variable top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+  # cells
+  variable layout_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICGx*DC* DFFHQx4* DFFLQx4* DFFASRHQN*}
+  variable port_buffer BUFx4_ASAP7_75t_R
+
+  # scan
+  variable scan_chains 8
+  variable scan_pairs {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3 DFFLQNx1 SDFLx1 DFFLQNx2 SDFLx2 DFFLQNx3 SDFLx3}
+  variable lockup_latch DLLx1_ASAP7_75t_R
+  variable scan_tail_clock reg_clk
+  # scan_out of this chain is launched by a reg_clk flop
+  variable scan_tail_chain 4
+
+  # placement
+  variable place_density 0.68
+  variable setup_margin 10
+  variable hold_margin 5
+
+  # clock tree
+  variable clock_root_buffer BUFx12_ASAP7_75t_L
+  variable clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  variable macro_clock_buffer BUFx4_ASAP7_75t_L
+
+  # routing
+  variable route_adjustment 0.25
+  variable fillers {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx10_ASAP7_75t_*}
+
+  # path groups for the timing summary
+  variable enable_sources {enable_replica_q*}
+  variable broadcast_sources {u_split.broadcast_q*}
+}
