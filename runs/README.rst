@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Figures are
+from the slow corner (SS, 0.63 V, 100 C) with the functional constraints,
+their 5 % derates and the setup uncertainty of 21 ps. Setup and hold before
+the clock tree use ideal clocks, and the macros' timing rests on their
+typical-only views, so those figures are estimates. Overflow is the count of
+global-routing edges over their adjusted capacity, and area is the standard
+cell area without taps and fill.
+
+=====  ==================  ========  ===  ========  ========  ===  =======  ==========
+Run    Stage reached       WNS (ps)  TNS  Hold      Overflow  DRC  Cells    Area (um2)
+=====  ==================  ========  ===  ========  ========  ===  =======  ==========
+r01    placement           +22.0     0    +21.7     n/a       n/a  137,747  n/a
+r02    placement (grid)    as r01    0    as r01    n/a       n/a  137,747  n/a
+r03    final, extracted    +15.3     0    +1.8      4         0    156,242  23,505
+r04    final, extracted    +19.5     0    +3.7      13        0    125,248  n/a
+r05    final, extracted    +20.5     0    +6.8      15        0    123,510  18,579
+=====  ==================  ========  ===  ========  ========  ===  =======  ==========
+
+The area of r01 was not recorded; its placement filled 63.7 % of the core
+with taps and macros.
+
+The records:
+
+- ``r01_first_placement.rst``: the first synthesis and placement of the whole
+  RTL, the cell count by unit, and two faults of the flow that it found.
+- ``r02_grid_static_drop.rst``: the power grid sized from the early static
+  drop estimate.
+- ``r03_first_route.rst``: the outline, clock tree, hold repair, routing and
+  extraction, with six lanes.
+- ``r04_two_lanes.rst``: the same flow on the two-lane build.
+- ``r05_macro_clock.rst``: the macros' clock pins moved ahead of their pin
+  registers, which saves 16 % of the hold buffers.
