@@ -110,7 +110,8 @@ Band outputs
 
 Each band transfers one symbol every two enabled cycles once it is running, eight per block, symbol 0 first. ``b*_valid`` is
 high only in enabled cycles, so each symbol is transferred exactly once, and the three bands transfer in the same cycles.
-Block ``b`` (hops ``b - 1`` and ``b``) appears at the outputs a fixed number of enabled cycles after its first new sample
+``b*_sym_i`` and ``b*_sym_q`` are 0 after reset until the first transfer, and change at most once between two transfers
+of their band, when the next symbol is registered, so they hold each symbol until the next one. Block ``b`` (hops ``b - 1`` and ``b``) appears at the outputs a fixed number of enabled cycles after its first new sample
 entered (specification, latency). Block 0 never appears. A symbol is the derotated soft symbol of the specification.
 
 Register port
@@ -121,7 +122,8 @@ Handshake
 
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and keeps them stable while
 ``reg_req`` is high. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read and held while
-``reg_ack`` is high. The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises the next request only
+``reg_ack`` is high. ``reg_rdata`` changes only in the ``reg_clk`` cycle in which ``reg_ack`` rises: it then takes the read
+data of a read and 0 after a write, and holds that value until the next acknowledge (0 after reset). The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises the next request only
 after ``reg_ack`` has fallen. A request is first registered in ``reg_clk``, crosses into ``clk`` through two flops, and its
 completion crosses back through two flops, so a configuration access takes about three ``reg_clk`` cycles from request to
 acknowledge.
@@ -203,7 +205,10 @@ Meeting requests
 Resets
 ======
 
-``rst_n`` asserted (low) resets the ``clk`` domain: the datapath stops, ``b*_valid`` falls within two cycles and stays low,
+Both resets must be asserted at power-up, since neither defines the other domain's registers. Each must be held for at
+least three cycles of its own clock, which its two synchronizer flops and the first register behind them need.
+
+``rst_n`` asserted (low) resets the ``clk`` domain: the datapath stops, ``b*_valid`` falls within three cycles and stays low,
 every configuration register returns to its reset value, and the register port acknowledges no request. A request raised or
 pending during this reset is performed after the reset ends and then acknowledged. Macro contents, including the taps, are
 undefined after it. Traffic starts again with hop 0 at the first enabled cycle after the reset ends, and symbols are valid

@@ -194,9 +194,10 @@ module mf_band_symbols #(
   logic        error_block_valid_q;
   logic [23:0] error_data_q;
 
+  // block 0 is never valid, so its symbols never reach the ports
   mf_clock_gate u_output_gate (
     .clk        (clk),
-    .enable     (enable & read_symbol | reset),
+    .enable     (enable & read_symbol & read_block_valid | reset),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );

@@ -49,7 +49,10 @@ module mf_regport #(
   // clk side
   logic        forward_sync;
   logic        done_q;
-  logic        tap_wait_q;
+  logic        tap_pending_q;
+  logic        tap_abandoned_q;
+  logic [2:0]  tap_select_q;
+  logic        tap_own;
   logic [31:0] read_result_q;
   logic [35:0] gain_q;
   logic [2:0]  qam64_q;
@@ -146,7 +149,10 @@ module mf_regport #(
     .q  (forward_sync)
   );
 
-  assign start_access = forward_sync && !done_q && !tap_wait_q;
+  // A tap access whose request a reg_clk reset withdrew still completes in its band, but sets no done level;
+  // a later tap access waits for it, other accesses do not.
+  assign tap_own = tap_pending_q && !tap_abandoned_q;
+  assign start_access = forward_sync && !done_q && !tap_own && !(is_tap && tap_pending_q);
   assign is_id = held_address_q == 10'h000;
   assign is_status = held_address_q == 10'h001;
   assign config_band = held_address_q[1:0];
@@ -154,15 +160,15 @@ module mf_regport #(
   assign tap_band = held_address_q[6:5];
   assign is_tap = held_address_q[9:7] == 3'b010 && tap_band != 2'd3;
   assign tap_select = 3'b001 << tap_band;
-  assign tap_finished = |(host_done & tap_select);
+  assign tap_finished = |(host_done & tap_select_q);
 
   always_comb begin
     tap_result = host_read_data[23:0];
     config_word = {3'd0, freeze_q[0], 4'd0, step_q[3:0], 3'd0, qam64_q[0], 4'd0, gain_q[11:0]};
-    if (tap_band == 2'd1) begin
+    if (tap_select_q[1]) begin
       tap_result = host_read_data[47:24];
     end
-    if (tap_band == 2'd2) begin
+    if (tap_select_q[2]) begin
       tap_result = host_read_data[71:48];
     end
     if (config_band == 2'd1) begin
@@ -176,21 +182,40 @@ module mf_regport #(
   always_ff @(posedge clk) begin
     if (reset) begin
       done_q <= 1'b0;
-      tap_wait_q <= 1'b0;
       host_request_q <= '0;
     end else begin
       host_request_q <= '0;
       if (start_access && is_tap) begin
-        tap_wait_q <= 1'b1;
         host_request_q <= tap_select;
       end else if (start_access) begin
         done_q <= 1'b1;
-      end else if (tap_wait_q && tap_finished) begin
-        tap_wait_q <= 1'b0;
+      end else if (tap_own && tap_finished) begin
         done_q <= 1'b1;
       end else if (!forward_sync) begin
         done_q <= 1'b0;
       end
+    end
+  end
+
+  // tap access in flight
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      tap_pending_q <= 1'b0;
+      tap_abandoned_q <= 1'b0;
+    end else if (start_access && is_tap) begin
+      tap_pending_q <= 1'b1;
+      tap_abandoned_q <= 1'b0;
+    end else if (tap_pending_q && tap_finished) begin
+      tap_pending_q <= 1'b0;
+      tap_abandoned_q <= 1'b0;
+    end else if (tap_pending_q && !forward_sync) begin
+      tap_abandoned_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_access && is_tap) begin
+      tap_select_q <= tap_select;
     end
   end
 
@@ -223,8 +248,8 @@ module mf_regport #(
       if (start_access && is_status && held_write_q) begin
         refused_q <= refused_q & ~held_data_q[2:0];
       end
-      if (tap_wait_q) begin
-        refused_q <= refused_q | (host_done & host_refused & tap_select);
+      if (tap_pending_q) begin
+        refused_q <= refused_q | (host_done & host_refused & tap_select_q);
       end
     end
   end
@@ -232,18 +257,18 @@ module mf_regport #(
   always_ff @(posedge clk) begin
     if (start_access && !is_tap) begin
       read_result_q <= '0;
-      if (is_id) begin
+      if (is_id && !held_write_q) begin
         read_result_q <= ID_VALUE;
       end
-      if (is_status) begin
+      if (is_status && !held_write_q) begin
         read_result_q <= {29'd0, refused_q};
       end
-      if (is_config) begin
+      if (is_config && !held_write_q) begin
         read_result_q <= config_word;
       end
-    end else if (tap_wait_q && tap_finished) begin
+    end else if (tap_own && tap_finished) begin
       read_result_q <= '0;
-      if (!held_write_q && !(|(host_refused & tap_select))) begin
+      if (!held_write_q && !(|(host_refused & tap_select_q))) begin
         read_result_q <= {{4{tap_result[23]}}, tap_result[23:12], {4{tap_result[11]}}, tap_result[11:0]};
       end
     end
