@@ -85,10 +85,17 @@ values where they apply. The run stops after 20 failures and ends with ``$error`
        first block of the new stream. The three edges allowed are the two synchronizer flops and the output register.
    * - unknowns
      - ``b*_valid`` and ``reg_ack`` are never X or Z once the first reset has acted (four-state simulation only).
+   * - symbol hold
+     - ``b*_sym_i`` and ``b*_sym_q`` are 0 from the fourth ``clk`` edge of ``rst_n`` on and change at most once between two
+       transfers of their band. Before the first transfer after a reset they may show the symbols of block 0, so they
+       change at most nine times and stay 0 until 16 enabled cycles before that transfer.
    * - handshake
      - ``reg_ack`` rises only for a request, falls only after the request has fallen, and ``reg_rdata`` holds while
        ``reg_ack`` is high after a read. Every access is acknowledged within 200 ``reg_clk`` cycles, and ``reg_ack`` falls
        within 200 cycles after ``reg_req``.
+   * - read data
+     - ``reg_rdata`` changes only in the ``reg_clk`` cycle in which ``reg_ack`` rises, is 0 there after a write, and is 0 by
+       the third ``reg_clk`` edge after ``reg_rst_n`` ends.
    * - registers
      - ``BAND_CONFIG`` reads back every written field (gain, ``qam64``, step, freeze). ``ID`` is 0x4D460006 or 0x4D460002, and
        the case must be made for the same lane count.
@@ -127,9 +134,10 @@ Runs
      - full rate
      - Full-scale input at the highest gain.
    * - ``stalls``
-     - adapt
+     - adapt_qam
      - drops 1 in 3
-     - As ``workload``, with the adaptation running under frequent enable drops.
+     - As ``workload``, with the adaptation running under frequent enable drops, bands 0 and 2 in 64-QAM and band 1 in
+       16-QAM.
    * - ``valid_low``
      - frozen
      - held low, then full rate
@@ -152,7 +160,12 @@ Runs
        ``reg_ack`` from the third edge of the reset on and none after it, until a ``BAND_CONFIG`` read in the first
        ``reg_clk`` cycle after the release, which must return that register's value. A second reset is asserted before a
        request that stays high across its release. That access must be acknowledged only after the release and with the
-       right data. The outputs are compared throughout, blocks ``C`` to ``C + 29``.
+       right data. Then, six times, an ``ID`` read is cut by ``reg_rst_n`` for exactly three cycles, 0 to 2 cycles after
+       its acknowledge, and a ``BAND_CONFIG`` read raised in the first cycle after the release must return its register.
+       A second cut read is followed in the same way by a write of the step field, which must read back. The last three
+       times ``clk`` runs at 12 ns, so that the completion level of the cut access is still high when the release comes. A
+       ``TAP`` read raised with ``adc_valid`` low is cut the same way, traffic returns, and later ``BAND_CONFIG``, ``ID``
+       and ``TAP`` reads return their own data. The outputs are compared throughout, blocks ``C`` to ``C + 29``.
    * - ``refused``
      - adapt
      - drops 1 in 64, gated for accesses
@@ -161,6 +174,11 @@ Runs
        read returns 0. ``STATUS`` sets each band's bit at its first refusal, keeps it, and clears only the bits written with 1.
        ``ID`` ignores a write. Eight unmapped addresses (0x002, 0x00F, 0x013, 0x01F, 0x0FF, 0x160, 0x1FF and 0x3FF) read 0
        after a write of all ones. The adapted outputs stay exact for 16 blocks after the last access.
+   * - ``noise``
+     - noise
+     - drops 1 in 16
+     - Full-scale random samples, and random taps and gains that differ between the bands, so that the products and
+       transforms see data unlike a link's. 400 blocks compared from block 48.
 
 A mid-traffic reset of the ``clk`` domain restarts the block numbering. The ``frozen`` case is memoryless, so after the reset
 the stream may start at any hop-aligned word ``16 h`` and its block ``k`` is compared with the case's block ``h + k``, from the
@@ -189,10 +207,33 @@ Figures
      - ``workload``
      - simulation time of the first symbol of block ``C`` and of block ``B - 1``, the window for power
 
+Adapted cases
+=============
+
+The adapted runs take the case made for the lane count that ``ID`` gives (``adapt`` or ``adapt_lanes2``, ``adapt_qam`` or
+``adapt_qam_lanes2``). The ``adapt`` cases run band 1 in 64-QAM and bands 0 and 2 in 16-QAM, with steps 6, 3 and 4. The
+``adapt_qam`` cases swap the orders and use steps 5, 2 and 8, so that every band adapts in both orders and the left shift of
+the gradient takes the amounts 0 and 2 to 6.
+
+Mutants
+=======
+
+Three kinds of mutant survive every run, and no test at the ports can catch them:
+
+* The clock gate enable of a forward FFT commutator without its reset term. The commutator's registers have no reset, so
+  the term only makes them shift while ``rst_n`` is low. What they hold at the end of the reset leaves the transform
+  before the data of block 0 arrive, so every port shows the same values in every cycle with or without the term, from
+  any initial state, after the power-up reset and after a reset in traffic.
+* A product bit of twiddle multiplier 0 of a band's inverse FFT. That multiplier applies a twiddle other than 1 only to
+  positions 16 to 23 of the transform, whose outputs are odd samples, and decimation discards every odd sample.
+* The reorder's write counter loading while no block has started. The counter is set to 0 by the first start after reset,
+  and until then it only moves the read address of banks that are not read and the index of reads that are not valid.
+
 Not covered
 ===========
 
-The bench does not override parameters, so the two-lane build is not simulated here, and the ``adapt_lanes2`` case is
-unused. The ``qam64`` change of the ``config`` case is not visible at the outputs, because the symbols are soft and the band
-is frozen, so only the ``adapt`` case checks the slicer (band 1 in 64-QAM, bands 0 and 2 in 16-QAM). No run changes the step
-or sets freeze again in running traffic, and no run writes taps in traffic that differ from the case's taps.
+The bench does not override parameters, so it simulates the default two-lane build, and the ``adapt`` and ``adapt_qam``
+cases for six lanes are unused. The ``qam64`` change of the ``config`` case is not visible at the outputs, because the
+symbols are soft and the band is frozen. No run changes the step or sets freeze again in running traffic, no step is above
+8 (the right shift of the gradient), and no run writes taps in traffic that differ from the case's taps. A ``TAP`` access
+that ``reg_rst_n`` drops while it waits for ``adc_valid`` is only followed by new requests once traffic has returned.

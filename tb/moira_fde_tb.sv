@@ -16,13 +16,20 @@ module moira_fde_tb;
 
   // clocks
   real clk_period = 0.709;
+  real period_main = 0.709;
   real clk_high = 0.355;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
 
+  function automatic void set_clk_period(input real period);
+    clk_period = period;
+    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+  endfunction
+
   initial begin
     if (!$value$plusargs("period_ns=%f", clk_period)) clk_period = 0.709;
-    clk_high = $floor(clk_period * 500.0 + 0.5) / 1000.0;
+    set_clk_period(clk_period);
+    period_main = clk_period;
     forever begin
       #(clk_period - clk_high) clk = 1'b1;
       #(clk_high) clk = 1'b0;
@@ -108,6 +115,8 @@ module moira_fde_tb;
     .adc_data  (adc_data)
   );
 
+  bit armed = 1'b0;
+
   // the enable of a cycle at the outputs: adc_valid two cycles earlier
   logic valid_delay1 = 1'b0;
   logic valid_delay2 = 1'b0;
@@ -121,6 +130,8 @@ module moira_fde_tb;
 
   tb_band_checker #(.BAND(0)) u_band0 (
     .clk           (clk),
+    .armed         (armed),
+    .rst_n         (rst_n),
     .enabled       (valid_delay2),
     .enabled_count (enabled_count),
     .valid         (b0_valid),
@@ -130,6 +141,8 @@ module moira_fde_tb;
 
   tb_band_checker #(.BAND(1)) u_band1 (
     .clk           (clk),
+    .armed         (armed),
+    .rst_n         (rst_n),
     .enabled       (valid_delay2),
     .enabled_count (enabled_count),
     .valid         (b1_valid),
@@ -139,6 +152,8 @@ module moira_fde_tb;
 
   tb_band_checker #(.BAND(2)) u_band2 (
     .clk           (clk),
+    .armed         (armed),
+    .rst_n         (rst_n),
     .enabled       (valid_delay2),
     .enabled_count (enabled_count),
     .valid         (b2_valid),
@@ -170,7 +185,6 @@ module moira_fde_tb;
   endtask
 
   // port rules in every cycle
-  bit armed = 1'b0;
   bit stream_active = 1'b0;
   int reset_edges = 0;
 
@@ -419,7 +433,8 @@ module moira_fde_tb;
     if (meta[7] != 32'hffff_ffff || meta[8] != 32'hffff_ffff || meta[9] != 32'hffff_ffff)
       $display("alternatives left: band 0:%s, band 1:%s, band 2:%s", u_band0.alive_list(), u_band1.alive_list(),
                u_band2.alive_list());
-    $display("register accesses %0d", u_host.accesses);
+    $display("register accesses %0d, symbol ports first left 0 at most %0d %0d %0d enabled cycles before a first transfer",
+             u_host.accesses, u_band0.lead_worst, u_band1.lead_worst, u_band2.lead_worst);
     $display("FIGURE cycles %0d", clk_cycles);
     if (total_failures() == 0) begin
       $display("BENCH PASS");
@@ -432,16 +447,16 @@ module moira_fde_tb;
 
   // whole-case run: configuration before traffic, taps while frozen, events in traffic
   // the adapted case follows the number of lanes that the ID register gives
-  task automatic open_adapt_case();
+  task automatic open_adapt_case(input string name = "adapt");
     logic [31:0] id;
     read_register(ID_ADDRESS, id);
-    open_case(id[7:0] == 8'd2 ? "adapt_lanes2" : "adapt");
+    open_case(id[7:0] == 8'd2 ? {name, "_lanes2"} : name);
   endtask
 
   task automatic run_case(input string name, input int drop_one_in);
-    if (name == "adapt") begin
+    if (name == "adapt" || name == "adapt_qam") begin
       power_up();
-      open_adapt_case();
+      open_adapt_case(name);
     end else begin
       open_case(name);
       power_up();
@@ -613,6 +628,41 @@ module moira_fde_tb;
     check_compared(compared + last - first_block);
   endtask
 
+  // reg_rst_n for three reg_clk cycles, starting delay cycles after reg_ack rose
+  task automatic reset_in_acknowledge(input int delay);
+    repeat (delay) @(posedge reg_clk);
+    #0.4;
+    reg_rst_n = 1'b0;
+    u_host.abandon();
+    repeat (3) @(posedge reg_clk);
+    #0.4;
+    reg_rst_n = 1'b1;
+  endtask
+
+  // a read whose done level is still up when reg_rst_n ends, then an access in the first reg_clk cycle after it
+  task automatic stale_done(input int delay, input int band);
+    logic [31:0] data;
+    logic [31:0] config_word;
+    bit acknowledged;
+    u_host.raise(1'b0, ID_ADDRESS, 32'h0);
+    u_host.wait_ack(u_host.timeout_cycles, data, acknowledged);
+    if (!acknowledged) fail("ID read before reg_rst_n not acknowledged");
+    reset_in_acknowledge(delay);
+    u_host.access(1'b0, CONFIG_ADDRESS + band, 32'h0, data, acknowledged);
+    if (acknowledged && (data & CONFIG_FIELDS) !== (meta[10 + band] & CONFIG_FIELDS))
+      fail($sformatf("BAND_CONFIG %0d read right after reg_rst_n in an acknowledge gives 0x%08h, expected 0x%08h", band,
+                     data, meta[10 + band]));
+
+    // a write in the same place lands; the step of a frozen band does not change its symbols
+    u_host.raise(1'b0, ID_ADDRESS, 32'h0);
+    u_host.wait_ack(u_host.timeout_cycles, data, acknowledged);
+    reset_in_acknowledge(delay);
+    config_word = meta[10 + band] ^ (32'(delay + 1) << 20);
+    write_register(CONFIG_ADDRESS + band, config_word);
+    expect_register(CONFIG_ADDRESS + band, config_word, CONFIG_FIELDS, "BAND_CONFIG written right after reg_rst_n");
+    meta[10 + band] = config_word;
+  endtask
+
   // reg_rst_n alone, in traffic and in an access
   task automatic test_reset_reg();
     logic [31:0] data;
@@ -671,6 +721,27 @@ module moira_fde_tb;
       fail($sformatf("BAND_CONFIG 2 read across reg_rst_n gives 0x%08h, expected 0x%08h", data, meta[12]));
     u_host.drop(released);
     if (!released) fail("reg_ack did not fall after the access across reg_rst_n");
+
+    // the done level of the dropped access outlives a short reg_rst_n when clk is slower than reg_clk
+    for (int trial = 0; trial < 6; trial++) begin
+      if (trial == 3) set_clk_period(12.0);
+      stale_done(trial % 3, trial % 3);
+    end
+    set_clk_period(period_main);
+
+    // a tap read that reg_rst_n drops while it waits for adc_valid completes once traffic returns, unseen
+    u_source.mode = 0;
+    u_host.raise(1'b0, TAP_ADDRESS + 37, 32'h0);
+    u_host.wait_ack(20, data, acknowledged);
+    if (acknowledged) fail("TAP read acknowledged while adc_valid was low");
+    reset_in_acknowledge(0);
+    u_source.mode = 1;
+    repeat (60) @(posedge reg_clk);
+    u_host.access(1'b0, CONFIG_ADDRESS + 1, 32'h0, data, acknowledged);
+    if (acknowledged && (data & CONFIG_FIELDS) !== (meta[11] & CONFIG_FIELDS))
+      fail($sformatf("BAND_CONFIG 1 read after a dropped TAP read gives 0x%08h, expected 0x%08h", data, meta[11]));
+    expect_register(ID_ADDRESS, ID_BASE + lanes, 32'hffff_ffff, "ID after a dropped TAP read");
+    expect_register(TAP_ADDRESS + 37, tap_readback(taps[37]), 32'hffff_ffff, "TAP read after reg_rst_n");
     wait_block(last - 1);
     check_compared(last - compare_from);
   endtask
@@ -746,7 +817,8 @@ module moira_fde_tb;
     $display("test %s, clk %0.3f ns", test_name, clk_period);
     case (test_name)
       "workload": test_workload();
-      "stalls": run_case("adapt", 3);
+      "stalls": run_case("adapt_qam", 3);
+      "noise": run_case("noise", 16);
       "frozen": run_case("frozen", 0);
       "config": run_case("config", 64);
       "saturate": run_case("saturate", 0);

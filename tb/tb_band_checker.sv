@@ -7,6 +7,8 @@ module tb_band_checker #(
   parameter int PRINT_LIMIT = 8
 ) (
   input  logic        clk,
+  input  logic        armed,
+  input  logic        rst_n,
   input  logic        enabled,
   input  int          enabled_count,
   input  logic        valid,
@@ -28,6 +30,14 @@ module tb_band_checker #(
   int symbol_count = 0;
   int last_relative = 0;
   logic [63:0] alive = '1;
+
+  // outputs held between transfers
+  logic [15:0] held = '0;
+  int changes = 0;
+  int reset_edges = 0;
+  bit transferred = 1'b0;
+  int first_change = -1;
+  int lead_worst = 0;
 
   // results
   int blocks_compared = 0;
@@ -80,6 +90,49 @@ module tb_band_checker #(
     end
     return text;
   endfunction
+
+  // the symbol ports are 0 in reset and change at most once between two transfers; before the first
+  // transfer after a reset they may show the symbols of block 0
+  always @(posedge clk) begin
+    reset_edges = (rst_n === 1'b0) ? reset_edges + 1 : 0;
+    if (armed) begin
+      if ({sym_q, sym_i} !== held) begin
+        changes++;
+        if (!transferred && first_change < 0) first_change = enabled_count;
+      end
+      held = {sym_q, sym_i};
+      if (reset_edges > 3 && held !== 16'h0) begin
+        failures++;
+        if (failures <= PRINT_LIMIT)
+          $display("BENCH FAIL band %0d: symbol ports i %0d q %0d in reset, expected 0", BAND, $signed(sym_i),
+                   $signed(sym_q));
+      end
+      if (reset_edges > 0) begin
+        changes = 0;
+        transferred = 1'b0;
+        first_change = -1;
+      end else if (valid === 1'b1) begin
+        // before the first transfer only the symbols of block 0 may show, in the 16 enabled cycles before it
+        if (!transferred && first_change >= 0) begin
+          if (enabled_count - first_change > lead_worst) lead_worst = enabled_count - first_change;
+          if (enabled_count - first_change > 16 || changes > 9) begin
+            failures++;
+            if (failures <= PRINT_LIMIT)
+              $display("BENCH FAIL band %0d: symbol ports left 0 %0d enabled cycles before the first transfer after reset, %0d changes",
+                       BAND, enabled_count - first_change, changes);
+          end
+        end
+        if (transferred && changes > 1) begin
+          failures++;
+          if (failures <= PRINT_LIMIT)
+            $display("BENCH FAIL band %0d symbol %0d: symbol ports changed %0d times since the previous transfer",
+                     BAND, symbol_count, changes);
+        end
+        changes = 0;
+        transferred = 1'b1;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     int relative;

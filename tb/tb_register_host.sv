@@ -103,6 +103,36 @@ module tb_register_host (
     read_data_seen = '0;
   end
 
+  // reg_rdata changes only as reg_ack rises, to 0 after a write, and is 0 after reg_rst_n
+  int reset_edges = 0;
+  int since_reset = 0;
+
+  always @(posedge reg_clk) begin
+    logic rising;
+    rising = (reg_ack === 1'b1 && acknowledge_seen === 1'b0);
+    if (reg_rst_n === 1'b0) begin
+      reset_edges++;
+      since_reset = 0;
+    end else if (since_reset < 4) begin
+      since_reset++;
+      if (since_reset == 3 && reset_edges >= 3 && reg_rdata !== 32'h0) begin
+        $display("BENCH FAIL reg_rdata is 0x%08h after reg_rst_n, expected 0", reg_rdata);
+        failures++;
+      end
+      if (since_reset == 3) reset_edges = 0;
+    end else begin
+      if (reg_rdata !== read_data_seen && !rising) begin
+        $display("BENCH FAIL reg_rdata changed from 0x%08h to 0x%08h at %0t ns without a rising reg_ack", read_data_seen,
+                 reg_rdata, $realtime);
+        failures++;
+      end
+      if (rising && reg_write === 1'b1 && reg_rdata !== 32'h0) begin
+        $display("BENCH FAIL reg_rdata is 0x%08h after a write, expected 0", reg_rdata);
+        failures++;
+      end
+    end
+  end
+
   always @(posedge reg_clk) begin
     if (reg_rst_n === 1'b1) begin
       if (reg_ack === 1'b1 && acknowledge_seen === 1'b0 && !request_seen && !request_seen_before) begin
