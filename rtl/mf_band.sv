@@ -304,9 +304,7 @@ module mf_band #(
   logic [47:0] time_data;
   // verilator lint_on UNUSEDSIGNAL
 
-  mf_fft32 #(
-    .INVERSE(1'b1)
-  ) u_ifft (
+  mf_fft32_kept u_ifft (
     .clk            (clk),
     .reset          (reset),
     .enable         (enable),

@@ -4,11 +4,13 @@ module fft_tb;
 
   parameter int POINTS = 64;
   parameter bit INVERSE = 1'b0;
+  parameter bit KEPT = 1'b0;
 
   localparam int LANES = POINTS / 16;
   localparam int WIDTH = 24 * LANES;
   localparam int BLOCKS = 48;
   localparam int LATENCY = (POINTS == 64) ? 25 : 24;
+  localparam int SLOTS = KEPT ? 8 : 16;
 
   logic             clk = 1'b0;
   logic             reset;
@@ -53,6 +55,19 @@ module fft_tb;
       .out_block_valid(out_block_valid),
       .out_data       (out_data)
     );
+  end else if (KEPT) begin : g_kept
+    mf_fft32_kept dut (
+      .clk            (clk),
+      .reset          (reset),
+      .enable         (enable),
+      .scan_en        (1'b0),
+      .in_start       (in_start),
+      .in_block_valid (in_block_valid),
+      .in_data        (in_data),
+      .out_start      (out_start),
+      .out_block_valid(out_block_valid),
+      .out_data       (out_data)
+    );
   end else begin : g_fft32
     mf_fft32 #(
       .INVERSE(INVERSE)
@@ -69,6 +84,16 @@ module fft_tb;
       .out_data       (out_data)
     );
   end
+
+  // the reduced inverse delivers only lane 1 of output cycles 0..7 (samples 16, 18, ..., 30)
+  function automatic logic [WIDTH-1:0] compared_bits();
+    logic [WIDTH-1:0] mask;
+    mask = '1;
+    if (KEPT) begin
+      mask[23:0] = '0;
+    end
+    return mask;
+  endfunction
 
   function automatic logic [WIDTH-1:0] noise();
     logic [WIDTH-1:0] word;
@@ -131,8 +156,8 @@ module fft_tb;
         block_out++;
         slot_out = 0;
       end
-      if (block_out >= 0 && block_out < BLOCKS && slot_out < 16) begin
-        if (out_data !== expected[block_out*16+slot_out]) begin
+      if (block_out >= 0 && block_out < BLOCKS && slot_out < SLOTS) begin
+        if ((out_data & compared_bits()) !== (expected[block_out*16+slot_out] & compared_bits())) begin
           if (errors < 10) begin
             $display("FAIL: block %0d cycle %0d: got %h expected %h", block_out, slot_out, out_data,
                      expected[block_out*16+slot_out]);
@@ -175,10 +200,11 @@ module fft_tb;
       checked++;
     end
 
-    if (block_out == BLOCKS - 1 && slot_out == 16) begin
+    if (block_out == BLOCKS - 1 && slot_out == SLOTS) begin
       if (errors == 0) begin
-        $display("BENCH PASS: %0d-point %0s, %0d blocks, %0d words compared, drop %0d%%, gaps %0d, latency %0d",
-                 POINTS, INVERSE ? "inverse" : "forward", BLOCKS, compared, drop_percent, use_gaps, LATENCY);
+        $display("BENCH PASS: %0d-point %0s%0s, %0d blocks, %0d words compared, drop %0d%%, gaps %0d, latency %0d",
+                 POINTS, INVERSE ? "inverse" : "forward", KEPT ? " (kept samples)" : "", BLOCKS, compared,
+                 drop_percent, use_gaps, LATENCY);
       end else begin
         $display("BENCH FAIL: %0d mismatches", errors);
       end

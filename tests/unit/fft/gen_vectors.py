@@ -78,6 +78,8 @@ def main():
     parser.add_argument("--inverse", type=int, choices=(0, 1), default=0)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--corrupt", action="store_true",
+                        help="flip one input bit after computing the expected words, for a run that must fail")
     args = parser.parse_args()
 
     check_twiddle_rtl()
@@ -110,6 +112,10 @@ def main():
         gap = 0 if block == 0 or rng.random() < 0.4 else int(rng.choice([8, 9, 13, 16, 23, 40]))
         valid = 0 if block % 7 == 3 else 1
         schedule.append((gap << 1) | valid)
+
+    if args.corrupt:
+        # block 7 holds small values, so a flip of bit 8 saturates nowhere and reaches every bin
+        inputs[7 * 16 + 3] ^= 1 << 8
 
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "inputs.hex").write_text("".join(f"{w:0{digits}x}\n" for w in inputs))
