@@ -132,7 +132,8 @@ Runs
    * - ``saturate``
      - saturate
      - full rate
-     - Full-scale input at the highest gain.
+     - Full-scale input at the highest gain, and blocks whose 64-point transform saturates an eighth turn of the
+       16-point group in both directions.
    * - ``stalls``
      - adapt_qam
      - drops 1 in 3
@@ -165,7 +166,12 @@ Runs
        A second cut read is followed in the same way by a write of the step field, which must read back. The last three
        times ``clk`` runs at 12 ns, so that the completion level of the cut access is still high when the release comes. A
        ``TAP`` read raised with ``adc_valid`` low is cut the same way, traffic returns, and later ``BAND_CONFIG``, ``ID``
-       and ``TAP`` reads return their own data. The outputs are compared throughout, blocks ``C`` to ``C + 29``.
+       and ``TAP`` reads return their own data. Five more times a ``TAP`` read of band 1 raised with ``adc_valid`` low
+       is cut the same way, and in the first ``reg_clk`` cycle after the release, still with ``adc_valid`` low, the host
+       raises a ``BAND_CONFIG`` read, a ``BAND_CONFIG`` write, an ``ID`` read, a ``TAP`` read of band 1 or a ``TAP``
+       read of band 0. The first three must be acknowledged within 20 ``reg_clk`` cycles with their own data and
+       without an enabled cycle. A ``TAP`` read must not be acknowledged before ``adc_valid`` returns, and must then
+       return its own tap, not the one of the cut read. The outputs are compared throughout, blocks ``C`` to ``C + 29``.
    * - ``refused``
      - adapt
      - drops 1 in 64, gated for accesses
@@ -179,6 +185,12 @@ Runs
      - drops 1 in 16
      - Full-scale random samples, and random taps and gains that differ between the bands, so that the products and
        transforms see data unlike a link's. 400 blocks compared from block 48.
+   * - ``limits``
+     - limits
+     - drops 1 in 32
+     - As ``workload`` on the saturating input, with steps 0, 12 and 15. Band 0 slices the 64-QAM link as 16-QAM,
+       so its step terms and accumulators saturate in both directions, and bands 1 and 2 round the gradient right.
+       100 blocks compared from block 48.
 
 A mid-traffic reset of the ``clk`` domain restarts the block numbering. The ``frozen`` case is memoryless, so after the reset
 the stream may start at any hop-aligned word ``16 h`` and its block ``k`` is compared with the case's block ``h + k``, from the
@@ -211,29 +223,44 @@ Adapted cases
 =============
 
 The adapted runs take the case made for the lane count that ``ID`` gives (``adapt`` or ``adapt_lanes2``, ``adapt_qam`` or
-``adapt_qam_lanes2``). The ``adapt`` cases run band 1 in 64-QAM and bands 0 and 2 in 16-QAM, with steps 6, 3 and 4. The
-``adapt_qam`` cases swap the orders and use steps 5, 2 and 8, so that every band adapts in both orders and the left shift of
-the gradient takes the amounts 0 and 2 to 6.
+``adapt_qam_lanes2``, ``limits`` or ``limits_lanes2``). The ``adapt`` cases run band 1 in 64-QAM and bands 0 and 2 in
+16-QAM, with steps 6, 3 and 4. The ``adapt_qam`` cases swap the orders and use steps 5, 2 and 8, so that every band adapts
+in both orders and the left shift of the gradient takes the amounts 0 and 2 to 6. The ``limits`` cases add the left shift
+by 8 and the rounded right shifts by 4 and 7.
 
 Mutants
 =======
 
-Three kinds of mutant survive every run, and no test at the ports can catch them:
+Two kinds of mutant survive every run, and no test at the ports can catch them:
 
 * The clock gate enable of a forward FFT commutator without its reset term. The commutator's registers have no reset, so
   the term only makes them shift while ``rst_n`` is low. What they hold at the end of the reset leaves the transform
   before the data of block 0 arrive, so every port shows the same values in every cycle with or without the term, from
   any initial state, after the power-up reset and after a reset in traffic.
-* A product bit of twiddle multiplier 0 of a band's inverse FFT. That multiplier applies a twiddle other than 1 only to
-  positions 16 to 23 of the transform, whose outputs are odd samples, and decimation discards every odd sample.
 * The reorder's write counter loading while no block has started. The counter is set to 0 by the first start after reset,
   and until then it only moves the read address of banks that are not read and the index of reads that are not valid.
+
+Coverage
+========
+
+All runs together are measured for line and branch coverage of the RTL. Code that no input can reach is excluded in the
+sign-off configuration, each entry with its reason:
+
+* Twiddle table entries for exponents that no stage looks up. The 64-point group takes ``n r`` with ``n`` from 0 to 15 and
+  ``r`` from 0 to 3, the error transform's 32-point group the same with ``n`` from 0 to 7, and the 16-entry table serves
+  ``r`` and ``3 r`` in the forward 64-point transform and 0 to 7 in the band's inverse transform. The default arms lie
+  beyond every exponent.
+* The default arm of the band's host access sequencer, since no transition or reset gives its eighth state code.
 
 Not covered
 ===========
 
-The bench does not override parameters, so it simulates the default two-lane build, and the ``adapt`` and ``adapt_qam``
-cases for six lanes are unused. The ``qam64`` change of the ``config`` case is not visible at the outputs, because the
-symbols are soft and the band is frozen. No run changes the step or sets freeze again in running traffic, no step is above
-8 (the right shift of the gradient), and no run writes taps in traffic that differ from the case's taps. A ``TAP`` access
-that ``reg_rst_n`` drops while it waits for ``adc_valid`` is only followed by new requests once traffic has returned.
+The bench does not override parameters, so it simulates the default two-lane build, and the six-lane adapted cases are
+unused. The ``qam64`` change of the ``config`` case is not visible at the outputs, because the symbols are soft and the
+band is frozen. No run changes the step of an adapting band or sets freeze again in running traffic, and no run writes
+taps in traffic that differ from the case's taps.
+
+Four branches stay unreached. A halved difference lies between -2047 and 2048, so its saturation to -2048 in the
+butterfly and in the band's inverse transform is never taken, and no run gives the 2048 of the inverse transform's
+first halved difference. The split's clamp of a rotated difference below -2047 needs nearly every odd sample of a block at
+full scale in one phase, and no run reaches it.

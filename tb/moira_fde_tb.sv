@@ -454,7 +454,7 @@ module moira_fde_tb;
   endtask
 
   task automatic run_case(input string name, input int drop_one_in);
-    if (name == "adapt" || name == "adapt_qam") begin
+    if (name == "adapt" || name == "adapt_qam" || name == "limits") begin
       power_up();
       open_adapt_case(name);
     end else begin
@@ -663,6 +663,88 @@ module moira_fde_tb;
     meta[10 + band] = config_word;
   endtask
 
+  // a TAP read of band 1 dropped by reg_rst_n while it waits for adc_valid, then another access raised in the first
+  // reg_clk cycle after the release with adc_valid still low
+  task automatic dropped_tap(input int follow);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    logic [9:0]  address;
+    logic        write;
+    string       what;
+    bit acknowledged;
+    bit released;
+    int presented;
+    u_source.mode = 0;
+    u_host.raise(1'b0, TAP_ADDRESS + 32 + 5, 32'h0);
+    u_host.wait_ack(20, data, acknowledged);
+    if (acknowledged) fail("TAP read of band 1 acknowledged while adc_valid was low");
+    presented = u_source.presented;
+    reset_in_acknowledge(0);
+
+    write = 1'b0;
+    mask = 32'hffff_ffff;
+    case (follow)
+      0: begin
+        address = CONFIG_ADDRESS + 1;
+        expected = meta[11];
+        mask = CONFIG_FIELDS;
+        what = "BAND_CONFIG 1 read";
+      end
+      1: begin
+        write = 1'b1;
+        address = CONFIG_ADDRESS + 1;
+        expected = meta[11] ^ 32'h0050_0000;
+        what = "BAND_CONFIG 1 write";
+      end
+      2: begin
+        address = ID_ADDRESS;
+        expected = ID_BASE + lanes;
+        what = "ID read";
+      end
+      3: begin
+        address = TAP_ADDRESS + 32 + 8;
+        expected = tap_readback(taps[32 + 8]);
+        what = "TAP read of band 1";
+      end
+      default: begin
+        address = TAP_ADDRESS + 4;
+        expected = tap_readback(taps[4]);
+        what = "TAP read of band 0";
+      end
+    endcase
+    u_host.raise(write, address, expected);
+
+    // configuration and ID never wait for adc_valid, a tap access waits for enabled cycles
+    u_host.wait_ack(20, data, acknowledged);
+    if (address < TAP_ADDRESS) begin
+      if (!acknowledged) fail($sformatf("%s after a dropped TAP read not acknowledged with adc_valid low", what));
+    end else begin
+      if (acknowledged) fail($sformatf("%s after a dropped TAP read acknowledged with adc_valid low", what));
+      u_source.mode = 1;
+      u_host.wait_ack(u_host.timeout_cycles, data, acknowledged);
+      if (!acknowledged) fail($sformatf("%s after a dropped TAP read not acknowledged once adc_valid returned", what));
+    end
+    if (acknowledged && !write && (data & mask) !== (expected & mask))
+      fail($sformatf("%s after a dropped TAP read gives 0x%08h, expected 0x%08h", what, data, expected));
+    if (acknowledged) begin
+      u_host.drop(released);
+      if (!released) fail($sformatf("reg_ack did not fall after the %s", what));
+    end else begin
+      u_host.abandon();
+    end
+    if (write) begin
+      expect_register(address, expected, CONFIG_FIELDS, "BAND_CONFIG written after a dropped TAP read");
+      meta[11] = expected;
+    end
+    if (address < TAP_ADDRESS && u_source.presented != presented)
+      fail($sformatf("adc_valid rose during the %s after a dropped TAP read", what));
+
+    // traffic returns and the dropped read finishes in its band
+    u_source.mode = 1;
+    repeat (40) @(posedge reg_clk);
+  endtask
+
   // reg_rst_n alone, in traffic and in an access
   task automatic test_reset_reg();
     logic [31:0] data;
@@ -742,6 +824,8 @@ module moira_fde_tb;
       fail($sformatf("BAND_CONFIG 1 read after a dropped TAP read gives 0x%08h, expected 0x%08h", data, meta[11]));
     expect_register(ID_ADDRESS, ID_BASE + lanes, 32'hffff_ffff, "ID after a dropped TAP read");
     expect_register(TAP_ADDRESS + 37, tap_readback(taps[37]), 32'hffff_ffff, "TAP read after reg_rst_n");
+    for (int follow = 0; follow < 5; follow++) dropped_tap(follow);
+    $display("dropped TAP reads followed by five accesses, stream at word %0d", u_source.position);
     wait_block(last - 1);
     check_compared(last - compare_from);
   endtask
@@ -819,6 +903,7 @@ module moira_fde_tb;
       "workload": test_workload();
       "stalls": run_case("adapt_qam", 3);
       "noise": run_case("noise", 16);
+      "limits": run_case("limits", 32);
       "frozen": run_case("frozen", 0);
       "config": run_case("config", 64);
       "saturate": run_case("saturate", 0);

@@ -8,7 +8,7 @@ import make_cases
 from mfmodel.equalizer import BandConfig
 
 CASES = Path(__file__).resolve().parents[1] / "cases"
-NAMES = ["frozen", "adapt", "config", "saturate", "adapt_lanes2"]
+NAMES = [case.name for case in make_cases.all_cases()]
 
 
 def read_hex(path):
@@ -23,6 +23,10 @@ def regenerated(tmp_path_factory):
     for case in make_cases.all_cases():
         make_cases.write_case(case, root)
     return root
+
+
+def test_every_committed_case_is_generated():
+    assert sorted(p.name for p in CASES.iterdir()) == sorted(NAMES)
 
 
 @pytest.mark.parametrize("name", NAMES)
