@@ -157,7 +157,9 @@ module mf_band #(
   );
 
   // spectrum store for the gradient
-  mf_sram_128x64 u_spectrum (
+  mf_sram_128x64 #(
+    .WIDTH(48)
+  ) u_spectrum (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),
@@ -215,7 +217,10 @@ module mf_band #(
   logic [63:0] tap_read_data;
   // verilator lint_on UNUSEDSIGNAL
 
-  mf_sram_64x64 u_taps (
+  mf_sram_64x64 #(
+    .WIDTH      (48),
+    .MASK_GROUPS(2)
+  ) u_taps (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),
@@ -230,7 +235,9 @@ module mf_band #(
   );
 
   // accumulators, bins 0 to 15 and 16 to 31
-  mf_sram_64x64 u_accum0 (
+  mf_sram_64x64 #(
+    .WIDTH(48)
+  ) u_accum0 (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),
@@ -244,7 +251,9 @@ module mf_band #(
     .write_mask   ({64{1'b1}})
   );
 
-  mf_sram_64x64 u_accum1 (
+  mf_sram_64x64 #(
+    .WIDTH(48)
+  ) u_accum1 (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),

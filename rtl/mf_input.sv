@@ -61,7 +61,7 @@ module mf_input (
   // overlap buffer
   // Word t of a hop is written at {parity, t} and read back 16 enabled cycles later from the other
   // parity, three cycles ahead to cover the read latency, so a write and a read never share an
-  // address. The word carries its own address in its upper half for the check below.
+  // address.
   logic [3:0]  lookahead_index;
   logic        lookahead_parity;
   logic [5:0]  write_address;
@@ -73,7 +73,9 @@ module mf_input (
   assign write_address = {1'b0, hop_parity_q, word_index_q};
   assign read_address = {1'b0, ~lookahead_parity, lookahead_index};
 
-  mf_sram_64x64 u_overlap (
+  mf_sram_64x64 #(
+    .WIDTH(32)
+  ) u_overlap (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),
@@ -83,14 +85,8 @@ module mf_input (
     .read_data    (previous_word),
     .write_enable (1'b1),
     .write_address(write_address),
-    .write_data   ({27'd0, hop_parity_q, word_index_q, sample_word_q}),
+    .write_data   ({32'd0, sample_word_q}),
     .write_mask   ({64{1'b1}})
-  );
-
-  // the previous hop's word t arrives with word t of the current hop
-  overlap_word_current : assert property (
-    @(posedge clk) disable iff (reset)
-    enable && !first_hop_q |-> previous_word[63:32] == {27'd0, ~hop_parity_q, word_index_q}
   );
 
   // pack z[n] = x[2n] + j x[2n+1], samples aligned to 12 bits

@@ -41,7 +41,7 @@ module mf_regport #(
   logic        forward_q;
   logic        held_write_q;
   logic [9:0]  held_address_q;
-  logic [31:0] held_data_q;
+  logic [24:0] held_data_q;
   logic        done_sync;
   logic        ack_q;
   logic [31:0] rdata_q;
@@ -122,12 +122,12 @@ module mf_regport #(
     end
   end
 
-  // address and data are stable while the request is high
+  // address and data are stable while the request is high; only the fields that some register uses are held
   always_ff @(posedge reg_clk) begin
     if (port_state_q == PORT_IDLE && request_q) begin
       held_write_q <= reg_write;
       held_address_q <= reg_addr;
-      held_data_q <= reg_wdata;
+      held_data_q <= {reg_wdata[28:16], reg_wdata[11:0]};
     end
   end
 
@@ -233,9 +233,9 @@ module mf_regport #(
         freeze_q[band] <= 1'b1;
       end else if (write_config) begin
         gain_q[12*band+:12] <= held_data_q[11:0];
-        qam64_q[band] <= held_data_q[16];
-        step_q[4*band+:4] <= held_data_q[23:20];
-        freeze_q[band] <= held_data_q[28];
+        qam64_q[band] <= held_data_q[12];
+        step_q[4*band+:4] <= held_data_q[19:16];
+        freeze_q[band] <= held_data_q[24];
       end
     end
   end
@@ -281,6 +281,6 @@ module mf_regport #(
   assign host_request = host_request_q;
   assign host_write = held_write_q;
   assign host_bin = held_address_q[4:0];
-  assign host_write_data = {held_data_q[27:16], held_data_q[11:0]};
+  assign host_write_data = held_data_q[23:0];
 
 endmodule

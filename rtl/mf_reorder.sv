@@ -29,19 +29,16 @@ module mf_reorder (
   logic       write_valid_q;
   logic       previous_valid_q;
   logic       previous_valid;
-  logic [2:0] write_sequence_q;
 
   logic       writing;
   logic [3:0] write_index;
   logic       write_parity;
   logic       write_block_valid;
-  logic [2:0] write_sequence;
 
   assign writing = in_start | write_active_q;
   assign write_index = in_start ? 4'd0 : write_count_q;
   assign write_parity = in_start ? ~write_parity_q : write_parity_q;
   assign write_block_valid = in_start ? in_block_valid : write_valid_q;
-  assign write_sequence = in_start ? write_sequence_q + 3'd1 : write_sequence_q;
   assign previous_valid = in_start ? write_valid_q : previous_valid_q;
 
   // the reads of a block follow its last write
@@ -50,7 +47,6 @@ module mf_reorder (
   logic [3:0] read_index;
   logic       read_parity;
   logic       read_block_valid;
-  logic [2:0] read_sequence;
   logic       last_write;
 
   assign last_write = (write_index == 4'd15);
@@ -58,7 +54,6 @@ module mf_reorder (
   assign read_index = write_index + 4'd1;
   assign read_parity = last_write ? write_parity : ~write_parity;
   assign read_block_valid = last_write ? write_block_valid : previous_valid;
-  assign read_sequence = last_write ? write_sequence : write_sequence - 3'd1;
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
@@ -67,7 +62,6 @@ module mf_reorder (
       write_parity_q <= 1'b0;
       write_valid_q <= 1'b0;
       previous_valid_q <= 1'b0;
-      write_sequence_q <= 3'd0;
       read_active_q <= 1'b0;
     end else if (writing) begin
       write_active_q <= 1'b1;
@@ -75,7 +69,6 @@ module mf_reorder (
       write_parity_q <= write_parity;
       write_valid_q <= write_block_valid;
       previous_valid_q <= previous_valid;
-      write_sequence_q <= write_sequence;
       if (last_write) begin
         read_active_q <= 1'b1;
       end
@@ -83,24 +76,22 @@ module mf_reorder (
   end
 
   // word j holds points j and j+32, in bank (j + (j >> 4)) & 1
-  // The upper 16 bits of a word carry the block sequence and j, so the read side can check
-  // that it sees the word of the block it expects.
   logic [4:0]  write_word_low;
   logic [4:0]  write_word_high;
   logic        write_low_bank;
   logic        write_high_bank;
-  logic [63:0] write_low_data;
-  logic [63:0] write_high_data;
+  logic [47:0] write_low_data;
+  logic [47:0] write_high_data;
   logic [6:0]  write_address;
-  logic [63:0] bank0_write_data;
-  logic [63:0] bank1_write_data;
+  logic [47:0] bank0_write_data;
+  logic [47:0] bank1_write_data;
 
   assign write_word_low = {1'b0, write_index[0], write_index[1], write_index[2], write_index[3]};
   assign write_word_high = {1'b1, write_word_low[3:0]};
   assign write_low_bank = write_word_low[0] ^ write_word_low[4];
   assign write_high_bank = write_word_high[0] ^ write_word_high[4];
-  assign write_low_data = {8'd0, write_sequence, write_word_low, in_data[47:0]};
-  assign write_high_data = {8'd0, write_sequence, write_word_high, in_data[95:48]};
+  assign write_low_data = in_data[47:0];
+  assign write_high_data = in_data[95:48];
   assign write_address = {write_parity, 2'b00, write_word_low[3:0]};
   assign bank0_write_data = write_low_bank ? write_high_data : write_low_data;
   assign bank1_write_data = write_low_bank ? write_low_data : write_high_data;
@@ -127,7 +118,9 @@ module mf_reorder (
   logic [63:0] bank0_read_data;
   logic [63:0] bank1_read_data;
 
-  mf_sram_128x64 u_bank0 (
+  mf_sram_128x64 #(
+    .WIDTH(48)
+  ) u_bank0 (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),
@@ -137,11 +130,13 @@ module mf_reorder (
     .read_data    (bank0_read_data),
     .write_enable (writing),
     .write_address(write_address),
-    .write_data   (bank0_write_data),
+    .write_data   (64'(bank0_write_data)),
     .write_mask   ({64{1'b1}})
   );
 
-  mf_sram_128x64 u_bank1 (
+  mf_sram_128x64 #(
+    .WIDTH(48)
+  ) u_bank1 (
     .clk          (clk),
     .reset        (reset),
     .enable       (enable),
@@ -151,24 +146,20 @@ module mf_reorder (
     .read_data    (bank1_read_data),
     .write_enable (writing),
     .write_address(write_address),
-    .write_data   (bank1_write_data),
+    .write_data   (64'(bank1_write_data)),
     .write_mask   ({64{1'b1}})
   );
 
   // read control follows the data through the macro
-  logic [READ_LATENCY-1:0] pending_read_q;
   logic [READ_LATENCY-1:0] pending_start_q;
   logic [READ_LATENCY-1:0] pending_valid_q;
   logic [3:0]              pending_index_q [READ_LATENCY];
-  logic [2:0]              pending_sequence_q [READ_LATENCY];
 
   always_ff @(posedge control_clk) begin
     if (reset) begin
-      pending_read_q <= '0;
       pending_start_q <= '0;
       pending_valid_q <= '0;
     end else begin
-      pending_read_q <= {pending_read_q[READ_LATENCY-2:0], reading};
       pending_start_q <= {pending_start_q[READ_LATENCY-2:0], reading & (read_index == 4'd0)};
       pending_valid_q <= {pending_valid_q[READ_LATENCY-2:0], reading & read_block_valid};
     end
@@ -176,10 +167,8 @@ module mf_reorder (
 
   always_ff @(posedge control_clk) begin
     pending_index_q[0] <= read_index;
-    pending_sequence_q[0] <= read_sequence;
     for (int stage = 1; stage < READ_LATENCY; stage++) begin
       pending_index_q[stage] <= pending_index_q[stage-1];
-      pending_sequence_q[stage] <= pending_sequence_q[stage-1];
     end
   end
 
@@ -197,12 +186,6 @@ module mf_reorder (
   assign out_data = {second_word[47:0], first_word[47:0]};
 
   // checks
-  logic [2:0] data_sequence;
-  logic [4:0] data_word_second;
-
-  assign data_sequence = pending_sequence_q[READ_LATENCY-1];
-  assign data_word_second = {1'b1, 4'd0 - data_index};
-
   write_banks_differ : assert property (
     @(posedge clk) disable iff (reset)
     enable && writing |-> write_low_bank != write_high_bank
@@ -216,16 +199,6 @@ module mf_reorder (
   blocks_back_to_back : assert property (
     @(posedge clk) disable iff (reset)
     enable && write_active_q |-> in_start == (write_count_q == 4'd0)
-  );
-
-  first_word_of_block : assert property (
-    @(posedge clk) disable iff (reset)
-    enable && pending_read_q[READ_LATENCY-1] |-> first_word[63:48] == {8'd0, data_sequence, 1'b0, data_index}
-  );
-
-  second_word_of_block : assert property (
-    @(posedge clk) disable iff (reset)
-    enable && pending_read_q[READ_LATENCY-1] |-> second_word[63:48] == {8'd0, data_sequence, data_word_second}
   );
 
 endmodule
