@@ -5,6 +5,7 @@ RTL_DIR ?= rtl
 RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
+SDC_FLOW ?= flow/$(DESIGN)/flow.sdc
 SIGNOFF_SDC_DIR ?= /opt/signoff
 
 BUILD ?= build/$(DESIGN)
@@ -15,7 +16,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_LIB := flow/lib
 FLOW_BLOCK := flow/$(DESIGN)
 
-export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SIGNOFF_SDC_DIR PLATFORM_DIR FLOW_LIB FLOW_BLOCK
+export DESIGN THREADS RTL_FILES SDC_FUNC SDC_SHIFT SDC_FLOW SIGNOFF_SDC_DIR PLATFORM_DIR FLOW_LIB FLOW_BLOCK
 
 # libraries
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
@@ -30,11 +31,12 @@ CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220
 # synthesis sees RVT and LVT only; layout may add SLVT where a path needs it
 SYNTH_CELL_LIBS := $(call cell_libs,RVT,SS) $(call cell_libs,LVT,SS)
 SLOW_LIBS := $(SYNTH_CELL_LIBS) $(call cell_libs,SLVT,SS)
+TYPICAL_LIBS := $(call cell_libs,RVT,TT) $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
 FAST_LIBS := $(call cell_libs,RVT,FF) $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC* DFFHQx4* DFFLQx4* DFFASRHQN*
 SYNTH_EFFORT ?= medium
 
-export SYNTH_CELL_LIBS SLOW_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LIBS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
+export SYNTH_CELL_LIBS SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LIBS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
 export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
 export SYNTH_CELL_LEFS := $(CELL_LEFS)
 
@@ -45,7 +47,9 @@ CLOCK_DIR := $(BUILD)/clock
 ROUTE_DIR := $(BUILD)/route
 FINAL_DIR := $(BUILD)/final
 IR_DIR := $(BUILD)/ir
-export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CLOCK_DIR ROUTE_DIR FINAL_DIR IR_DIR
+VIEWS_DIR := $(BUILD)/views
+CHECKS_DIR := $(BUILD)/checks
+export SYNTH_DIR FLOORPLAN_DIR PLACE_DIR CLOCK_DIR ROUTE_DIR FINAL_DIR IR_DIR VIEWS_DIR CHECKS_DIR
 
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(DESIGN).odb
@@ -54,11 +58,27 @@ PLACE_DEF := $(PLACE_DIR)/$(DESIGN).def
 CLOCK_DB := $(CLOCK_DIR)/$(DESIGN).odb
 ROUTE_DB := $(ROUTE_DIR)/$(DESIGN).odb
 FINAL_DB := $(FINAL_DIR)/$(DESIGN).odb
-export NETLIST FLOORPLAN_DB PLACE_DB PLACE_DEF CLOCK_DB ROUTE_DB FINAL_DB
+FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
+export NETLIST FLOORPLAN_DB PLACE_DB PLACE_DEF CLOCK_DB ROUTE_DB FINAL_DB FINAL_DEF
 
-BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(wildcard $(FLOW_LIB)/*.tcl)
+# hand-off views, one timing model and one SPEF for each corner
+VIEW_CORNERS := slow typical fast
+VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+export VIEWS_SDC
 
-.PHONY: all synth floorplan place clock route final picture ir check-floorplan timing slvt clean FORCE
+# sign-off
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_DIR := build/signoff/$(DESIGN)
+EARLY_DIR := build/signoff/$(DESIGN).early
+SIGNOFF_CORES ?= 8
+
+BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(SDC_FLOW) $(wildcard $(FLOW_LIB)/*.tcl)
+
+.PHONY: all synth floorplan place clock route final gds views bumps picture ir check-floorplan check-route ci-flow \
+  timing slvt signoff early reset-x ci clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -66,7 +86,10 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACE_DB)
 clock: $(CLOCK_DB)
 route: $(ROUTE_DB)
-final: $(FINAL_DB)
+final: $(FINAL_DB) $(FINAL_GDS)
+gds: $(FINAL_GDS)
+views: $(VIEWS)
+bumps: $(FINAL_DIR)/bumps.toml
 picture: $(PICTURE)
 ir: $(IR_DIR)/ir.rpt
 
@@ -101,6 +124,40 @@ $(IR_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) scripts/ir_estimate.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
 include tools/tools.mk
+include tools/equiv.mk
+
+# GDS of the final layout, the cells' own layouts merged in
+# The register files ship no layout, so their cells stay empty.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+$(FINAL_GDS): $(FINAL_DB) scripts/stream_gds.py
+	klayout -zz -r scripts/stream_gds.py -rd def=$(FINAL_DEF) -rd gds=$@ -rd top=$(DESIGN) \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
+	  -rd cells="$(CELL_GDS)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' > $(FINAL_DIR)/gds.log 2>&1 || { tail -5 $(FINAL_DIR)/gds.log; exit 1; }
+	@tail -1 $(FINAL_DIR)/gds.log
+
+# the timing models' constraints leave the port drivers to the level above
+$(VIEWS_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+# sign-off on the final layout, and its early checks on the placed one
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DEF) --out $(EARLY_DIR)
+
+# what CI runs: the flow through detailed routing and the target checks
+ci-flow: check-floorplan check-route
+
+# four-state simulation of the control outputs after each reset
+reset-x:
+	tests/reset/run.sh
+
+# every CI step, as the README gives it
+ci:
+	sh scripts/ci.sh
 
 # picture of the placed design
 $(PICTURE): $(PLACE_DEF) scripts/picture.tcl

@@ -17,6 +17,8 @@ r02    placement (grid)    as r01    0    as r01    n/a       n/a  137,747  n/a
 r03    final, extracted    +15.3     0    +1.8      4         0    156,242  23,505
 r04    final, extracted    +19.5     0    +3.7      13        0    125,248  n/a
 r05    final, extracted    +20.5     0    +6.8      15        0    123,510  18,579
+r06    routed              +18.9     0    +6.9      16        0    122,144  n/a
+r07    final, extracted    +25.4     0    +6.0      2         0    113,163  17,326
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -33,3 +35,8 @@ The records:
 - ``r04_two_lanes.rst``: the same flow on the two-lane build.
 - ``r05_macro_clock.rst``: the macros' clock pins moved ahead of their pin
   registers, which saves 16 % of the hold buffers.
+- ``r06_spine_regions.rst``: placement regions for the split's spine and the
+  register port, and the tap column at 28 % of the width. The row gives run
+  A at routing, before the mended lane width.
+- ``r07_shift_paths.rst``: hold repair over the scan chains, the frozen
+  outline and the hand-off views, on the RTL of the kept-half IFFT.

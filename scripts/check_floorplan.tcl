@@ -22,12 +22,17 @@ proc verdict {name ok detail} {
   lappend ::lines [format "%-4s %-22s %s" [expr {$ok ? "pass" : "FAIL"}] $name $detail]
 }
 
-# outline
+# outline, frozen with the RTL
 set width [um [$core dx]]
 set height [um [$core dy]]
-verdict outline [expr {$height >= $::flow::min_core_height - 0.01 && abs($width / $height - $::flow::aspect) <= 0.2}] \
-  [format "core %.2f x %.2f um, %.2f:1, at least %.1f um high" $width $height [expr {$width / $height}] $::flow::min_core_height]
+set frozen [llength $::flow::core_size]
+set as_frozen [expr {!$frozen || (abs($width - [lindex $::flow::core_size 0]) < 0.001 && abs($height - [lindex $::flow::core_size 1]) < 0.001)}]
+verdict outline [expr {$as_frozen && $height >= $::flow::min_core_height - 0.01 && abs($width / $height - $::flow::aspect) <= 0.2}] \
+  [format "core %.3f x %.3f um, %.2f:1, at least %.1f um high%s" $width $height [expr {$width / $height}] \
+  $::flow::min_core_height [expr {$frozen ? ", frozen at $::flow::core_size" : ""}]]
 
+# Against the frozen core the start may fall as the RTL changes, never rise
+# past the setting by more than a point.
 set start_file [file join [file dirname [file dirname $::env(PLACE_DB)]] floorplan outline.rpt]
 set start 0.0
 if {[file exists $start_file]} {
@@ -35,8 +40,10 @@ if {[file exists $start_file]} {
   regexp {utilization ([0-9.]+) %} [read $handle] -> start
   close $handle
 }
-verdict start_utilization [expr {abs($start - 100.0 * $::flow::utilization) <= 1.0}] \
-  [format "%.1f %% of the core at the floorplan (setting %.0f %%)" $start [expr {100.0 * $::flow::utilization}]]
+set setting [expr {100.0 * $::flow::utilization}]
+set start_ok [expr {$start > 0 && $start <= $setting + 1.0 && ($frozen || $start >= $setting - 1.0)}]
+verdict start_utilization $start_ok \
+  [format "%.1f %% of the core at the floorplan (setting %.0f %%%s)" $start $setting [expr {$frozen ? ", at most one point over" : ""}]]
 
 # placed cells
 set cell_area 0
@@ -167,6 +174,37 @@ foreach inst $cells {
   }
 }
 verdict taps [expr {$untapped == 0}] "$untapped of [llength $cells] cells with a well beyond 30 um of a tap"
+
+# spine and register port: most cells of each unit inside its region, with
+# 2 um for legalisation
+proc share_inside {patterns box} {
+  lassign [lmap value $box {expr {round($value * $::dbu)}}] x0 y0 x1 y1
+  set slack [expr {round(2.0 * $::dbu)}]
+  set count 0
+  set inside 0
+  foreach inst $::cells {
+    set plain [string map {\\ {}} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $plain]} {
+        incr count
+        lassign [$inst getLocation] x y
+        if {$x >= $x0 - $slack && $x <= $x1 + $slack && $y >= $y0 - $slack && $y <= $y1 + $slack} {
+          incr inside
+        }
+        break
+      }
+    }
+  }
+  expr {100.0 * $inside / max(1, $count)}
+}
+set spine [flow_spine_box $block]
+set share [share_inside $::flow::spine_cells $spine]
+verdict spine [expr {$share >= 90.0}] [format "%.1f %% of %s in x %.1f to %.1f, y %.1f to %.1f (at least 90)" \
+  $share $::flow::spine_cells {*}[lmap index {0 2 1 3} {lindex $spine $index}]]
+set port [flow_port_box $block]
+set share [share_inside $::flow::port_cells $port]
+verdict register_port [expr {$share >= 90.0}] [format "%.1f %% of %s in x %.1f to %.1f, y %.1f to %.1f (at least 90)" \
+  $share $::flow::port_cells {*}[lmap index {0 2 1 3} {lindex $port $index}]]
 
 # pin sides
 set sides {}

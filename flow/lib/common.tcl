@@ -16,7 +16,7 @@ proc flow_read_libraries {{corners slow}} {
     define_corners {*}$corners
   }
   foreach corner $corners {
-    set libs [expr {$corner eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+    set libs $::env([string toupper $corner]_LIBS)
     foreach lib [concat $libs $::env(MACRO_LIBS)] {
       if {$several} {
         read_liberty -corner $corner $lib
@@ -42,7 +42,7 @@ proc flow_load_stage {db {corners slow} {tree 0}} {
   flow_read_libraries $corners
   read_db $db
   set ::clock_tree_built $tree
-  read_sdc $::env(SDC_FUNC)
+  read_sdc $::env(SDC_FLOW)
   if {$tree} {
     set_propagated_clock [all_clocks]
   }

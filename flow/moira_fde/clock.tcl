@@ -56,7 +56,7 @@ set_propagated_clock [all_clocks]
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
 estimate_parasitics -placement

@@ -3,7 +3,7 @@ source $::env(FLOW_BLOCK)/setup.tcl
 flow_read_libraries slow
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(SDC_FLOW)
 flow_set_rc
 set_dont_use $::flow::layout_dont_use
 
@@ -145,5 +145,10 @@ place_pins -hor_layers $::flow::pin_layer_horizontal -ver_layers $::flow::pin_la
 source $::flow::block_dir/power.tcl
 set scan_step swap
 source $::flow::block_dir/scan.tcl
+
+# placement regions
+# The scan swap makes new flops, so the groups are filled after it.
+flow_region spine [flow_spine_box $block] $::flow::spine_cells
+flow_region register_port [flow_port_box $block] $::flow::port_cells
 
 flow_save_stage $out 1

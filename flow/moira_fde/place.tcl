@@ -15,6 +15,10 @@ buffer_ports -inputs -outputs -buffer_cell $::flow::port_buffer
 
 # placement with timing
 global_placement -incremental -timing_driven -routability_driven -density $::flow::place_density
+
+# The regions end here. Repair and legalisation would push every new buffer
+# of a grouped net outside them.
+flow_drop_regions [ord::get_db_block]
 estimate_parasitics -placement
 repair_design
 detailed_placement

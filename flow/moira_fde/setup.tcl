@@ -9,10 +9,10 @@ namespace eval ::flow {
   variable utilization 0.63
   variable aspect 2.0
   variable min_core_height 108.0
-  # core width and height in um once the outline is frozen; empty derives it
-  variable core_size {}
+  # core width and height in um, frozen with the RTL; empty derives them
+  variable core_size {247.104 123.660}
   variable core_margin 2.16
-  variable front_share 0.25
+  variable front_share 0.28
   variable channel 16.0
   variable macro_halo 1.0
   variable tap_cell TAPCELL_ASAP7_75t_R
@@ -43,6 +43,14 @@ namespace eval ::flow {
   variable scan_tail_clock reg_clk
   # scan_out of this chain is launched by a reg_clk flop
   variable scan_tail_chain 4
+
+  # placement regions, honoured by global placement only
+  variable spine_width 30.0
+  variable tap_lane 8.0
+  variable spine_cells {u_split.* u_reorder.*}
+  variable port_strip 10.8
+  variable port_strip_width 30.0
+  variable port_cells {u_regport.* u_reg_reset_sync.*}
 
   # placement
   variable place_density 0.68
