@@ -44,9 +44,13 @@ Units
      - ``mf_band``
      - window capture, gain, tap multiply, inverse FFT, discard, slicer, error, derotation
      - 2 bins, 1 symbol per 2 cycles
+   * - Band inverse FFT
+     - ``mf_fft32_kept``
+     - inverse 32-point FFT that computes only the eight kept samples, one-path pipeline after its first stage
+     - 2 bins in, 1 sample out
    * - 32-point FFT
      - ``mf_fft32``
-     - radix-2\ :sup:`2` decimation in frequency, two-path pipeline, forward or inverse by parameter
+     - radix-2\ :sup:`2` decimation in frequency, two-path pipeline, forward (error FFT) or inverse by parameter
      - 2 points
    * - Lane pair
      - ``mf_lanes``
@@ -158,7 +162,9 @@ Band processing
 #. Gain: ``Y1 = sat(rshift(X g, 8), 12)``.
 #. Tap: ``Y2 = Y1 W[m]`` at full precision, then ``sat(rshift(p, 10), 12)`` per component.
 #. The inverse 32-point FFT of ``Y2`` gives ``y[n]`` at 1.41 GS/s. The samples ``n`` = 0 to 15 carry the circular wrap of the
-   overlap and are discarded.
+   overlap and are discarded, and so are the odd samples between the symbols. With decimation in frequency the odd samples
+   come only from the difference half of the first stage, and the samples below 16 only from the sums of the last stage, so
+   ``mf_fft32_kept`` computes neither; the kept samples are bit for bit those of the full transform.
 #. Soft symbol ``i`` (0 to 7) is ``s[i] = sat(y[16 + 2i], 8)``. The 12-bit word is saturated, not divided, so that the gain
    and tap binary points leave the slicer levels well inside 8 bits.
 #. The slicer decides per axis. For 16-QAM ``d = clamp(64 floor(v / 64) + 32, -96, 96)`` (levels 32 and 96). For 64-QAM
@@ -251,7 +257,7 @@ timing derates them by 10%, and every figure that rests on them is an estimate.
    * - ``u_input/u_overlap``
      - 64x64
      - previous hop of input words
-     - one input word, address = cycle of the hop
+     - one input word, at the hop's parity and cycle
    * - ``u_reorder/u_bank0``, ``u_bank1``
      - 128x64
      - FFT output of two blocks, each block spread over both banks
@@ -340,3 +346,212 @@ Modes
 In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and both clocks come from the tester at 10 ns, timed
 together. Full scan uses 8 chains whose lengths differ by at most one flop, stitched by placement after global placement.
 The ``reg_clk`` flops sit at the tail of one chain behind a lockup latch.
+
+Pipeline and latency
+====================
+
+Every figure below counts enabled cycles, since the datapath advances only in them. The bench's workload run measures the
+sum at the ports.
+
+.. list-table:: First new sample of a block to its first symbol
+   :header-rows: 1
+
+   * - Stage
+     - From, to
+     - Cycles
+     - Plan
+   * - Input and enable registers
+     - ADC port to the FFT's first butterfly
+     - 2
+     - 2
+   * - Forward FFT
+     - first input to first output
+     - 25
+     - 26
+   * - Reorder
+     - FFT output to the split's first word
+     - 18
+     - 17
+   * - Split and broadcast
+     - to the broadcast register
+     - 7
+     - 6
+   * - Window capture, all bands in phase
+     - broadcast cycle 0 to the band's block boundary
+     - 16
+     - 16
+   * - Tap read, gain and tap multiply
+     - boundary to the inverse FFT's input
+     - 5
+     - 8
+   * - Inverse FFT
+     - first input to first output
+     - 24
+     - 22
+   * - Discard, slicer and output register
+     - to the first symbol at the port
+     - 4
+     - 10
+   * - Total (limit 136)
+     -
+     - 101
+     - 105
+
+The block boundary ``B(j)`` of band block ``j`` is the cycle in which the band presents the first tap read of the block. The
+lanes' schedule is fixed relative to it:
+
+.. list-table:: Decision to applied tap update
+   :header-rows: 1
+
+   * - Event
+     - Cycle
+   * - first decision and error of block ``j``
+     - ``B(j) + 33``
+   * - last error of block ``j``
+     - ``B(j) + 47``
+   * - error frame enters the error FFT
+     - ``B(j) + 52``
+   * - spectrum reads of block ``j``
+     - ``B(j) + 72`` to ``B(j) + 87``
+   * - accumulator reads
+     - ``B(j) + 75`` to ``B(j) + 90``
+   * - accumulator and tap writes (boundary ``j + 5`` onward)
+     - ``B(j) + 80`` to ``B(j) + 95``
+   * - first multiply with the new taps (boundary ``j + 6``)
+     - ``B(j) + 96``
+
+The decision-to-tap latency is therefore 63 enabled cycles (limit 80, plan 69), and an assertion in ``mf_lanes`` checks it on
+every update. Spectrum word ``m`` of block ``j`` is written in cycle ``B(j) + 1 + m`` and last read in ``B(j) + 87``, so it
+lives at most 86 cycles of its 128 (block ``j + 8`` overwrites it from ``B(j) + 129``), and another assertion checks the limit.
+The error delay of the band (33) may lie between 19 and 50 for this schedule, which leaves 17 cycles for pipelining added
+before the slicer, and 35 before the sample-to-symbol limit.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline was derived at RTL freeze from the synthesis of the frozen two-lane RTL. Its cells take 15,481
+um\ :sup:`2` once every flop is counted as its scan twin, and the 15 macros take 3,745 um\ :sup:`2` (ten of 8.36 x 28.0 um
+and five of 8.36 x 33.6 um). At the starting utilization of 63% the core needs 30,557 um\ :sup:`2`, which at 2:1 is 123.6
+um high. The macro stack sets a floor below that: three 33.6 um spectrum macros, one per band stripe, each with room for a
+row of logic above and below, need about 108 um. On the row and track grid the core is 247.104 x 123.660 um (62.9%
+starting utilization) and the die 251.424 x 127.980 um (32,177 um\ :sup:`2`), with a margin of 2.16 um. The flow holds this
+outline fixed (``flow/moira_fde/setup.tcl``), so later netlists no longer move it.
+
+Placement
+---------
+
+Data flow west to east sets the order. The overlap buffer ``u_input/u_overlap`` stands at the west edge of the core beside
+the ADC pins, with its pins facing east into the input logic. The forward FFT fills the west quarter, and the reorder banks
+``u_bank0`` and ``u_bank1`` stand north and south of the centerline between the FFT and the split. The split, its
+broadcast register and the reorder logic form a spine at the east side of the front end, guided there by a placement
+region, so the 96-bit broadcast runs one core height instead of the block's length. With two lanes the front end holds
+30% of the logic, so the band macros start at 28% of the core width rather than a quarter, which fills the front end and
+the bands to about 64% and 62%. The register port has a region along the south edge below the spine, beside its pins.
+
+East of the spine the three bands lie in horizontal stripes of 41 um, band 0 north and band 2 south. Their macros stand in
+four columns with one macro per band in each: ``u_taps`` next to the spine beside the multipliers, then ``u_spectrum``, then
+``u_accum0`` and ``u_accum1`` beside the lane pair. The spare width between columns is shared out 3:2:1:1, so the forward
+path between the tap and spectrum columns gets most of it. The macros' pins lie on their west edge in M4, and each macro is
+turned so that its pins face the logic that uses them: ``u_taps``, ``u_accum0`` and ``u_accum1`` as drawn, ``u_overlap``,
+the reorder banks and ``u_spectrum`` mirrored. The channel in front of a pin edge is at least 16 um wide, so it holds the pin
+registers, their hold buffers and tap cells, and every macro keeps a halo of 1 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - ``adc_valid``, ``adc_data`` within 40 um of the centerline
+   * - east
+     - ``b0_*`` in the north third, ``b1_*`` in the middle third, ``b2_*`` in the south third
+   * - south
+     - ``reg_*``, ``reg_clk`` and ``reg_rst_n`` below the spine, ``clk``, ``rst_n`` and ``scan_en`` beside them, and each
+       chain's ``scan_in`` and ``scan_out`` in its own eighth of the width
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch
+   * - M1, M2
+     - cell rails
+     - the row pitch
+   * - M5
+     - straps crossing the macros' M4 supply pins
+     - every 2.7 um
+   * - M6
+     - straps
+     - every 2.7 um
+   * - M7
+     - straps
+     - every 5.4 um
+   * - M8, M9
+     - the chip grid
+     - 2.0 um every 6.0 um
+
+The grid was sized from a static drop estimate on the first placed design, fed only at the bump sites above the block (each
+rail on a 50 um pitch, every bump feeding the M9 straps under its pad) with 3 mW per macro. The first grid, with straps at
+twice these pitches and 1.6 um on M8 and M9, dropped 5.5% on VDD and 6.3% on VSS. The grid above drops 1.9% and 1.7% on the
+two-lane design, at the default switching activity of the slow corner, so the figure is an upper estimate. Its straps take
+about 14% of the M5 tracks and a quarter of the M6 tracks. Signals route on M1 to M7.
+
+Implementation figures
+======================
+
+With six lanes the first synthesis gave 136,802 cells (26,640 registers), above the size that sign-off fits on this
+machine in one level (about 110,000 synthesized cells). The block is therefore built with two lanes, the lowest accepted
+count, and each band updates once every three blocks. The frozen two-lane RTL synthesizes to 95,495 cells, 12% above the
+planned 85,000. The transforms dominate: the forward FFT, the three kept-sample inverse FFTs and the error FFT take about
+44,000 cells. No function was added or removed to reach a size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Registers
+   * - ``g_band[b].u_band`` (each of three, with its inverse FFT)
+     - 15,500
+     - 3,700
+   * - ``g_lanes.u_lanes`` (with the error FFT)
+     - 15,271
+     - 2,659
+   * - ``u_fft64``
+     - 20,239
+     - 3,061
+   * - ``u_split``
+     - 11,637
+     - 2,062
+   * - ``u_reorder``
+     - 527
+     - 244
+   * - ``u_input``
+     - 255
+     - 150
+   * - ``u_regport``
+     - 585
+     - 175
+   * - top level and reset synchronizers
+     - 323
+     - 15
+   * - total
+     - 95,495
+     - 19,382
+
+RTL freeze
+----------
+
+The RTL was frozen with this synthesis, after the last changes that the first layouts and reviews called for: the band's
+inverse FFT that computes only the kept samples, macro wrappers that store only the bits in use, and the register port's
+handling of a withdrawn tap access. Later RTL changes need a reason from a report, a review or a failing test.
