@@ -83,3 +83,18 @@ check-route: $(ROUTE_DB)
 # four-state reset simulation; the script appends its file list
 SIM4 ?= $(POPPY) sim --threads 2 --timescale 1ps/1ps -F
 export SIM4
+
+# clock-pin slew by clock net at the typical corner, slew and load limits at
+# the slow corner, each in a session of its own; the clock stage by default
+SLEW_DB ?= $(CLOCK_DB)
+SLEW_SPEF ?=
+SLEW_DIR ?= $(CHECKS_DIR)
+.PHONY: clock-slew
+clock-slew:
+	@mkdir -p $(SLEW_DIR)
+	@for corner in typical slow; do \
+	  SLEW_CORNER=$$corner STAGE_DB=$(SLEW_DB) STAGE_SPEF=$(SLEW_SPEF) SLEW_DIR=$(SLEW_DIR) $(LAYPNR) -threads $(THREADS) \
+	    -no_splash -no_init -exit -log $(SLEW_DIR)/clock_slew_$$corner.log scripts/clock_slew.tcl > /dev/null \
+	    || { tail -20 $(SLEW_DIR)/clock_slew_$$corner.log; exit 1; }; \
+	done
+	@head -4 $(SLEW_DIR)/clock_slew_typical.rpt; tail -1 $(SLEW_DIR)/clock_slew_slow.rpt
