@@ -19,6 +19,8 @@ r04    final, extracted    +19.5     0    +3.7      13        0    125,248  n/a
 r05    final, extracted    +20.5     0    +6.8      15        0    123,510  18,579
 r06    routed              +18.9     0    +6.9      16        0    122,144  n/a
 r07    final, extracted    +25.4     0    +6.0      2         0    113,163  17,326
+r08a   final, extracted    +19.8     0    +5.0      27        0    106,700  16,505
+r08b   final, extracted    +20.1     0    +6.3      11        0    105,400  16,396
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -40,3 +42,8 @@ The records:
   A at routing, before the mended lane width.
 - ``r07_shift_paths.rst``: hold repair over the scan chains, the frozen
   outline and the hand-off views, on the RTL of the kept-half IFFT.
+- ``r08_slew_repair.rst``: the macro clock buffers and design repair after
+  every timing repair, against the clock-pin slew and the slew limits of
+  sign-off. Row r08a is the flow before the change on the same RTL, r08b
+  after it. Their cell counts leave out taps, and overflow counts the
+  entries of the congestion report.

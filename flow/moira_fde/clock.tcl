@@ -11,7 +11,8 @@ flow_hook clock_start
 # Each macro goes back on the root of its own gated clock afterwards, through
 # a buffer of its own, so that it is clocked a little before its pin
 # registers: that eases hold at its inputs. Hung on the root directly, the
-# macro's pin load slowed every flop behind the same clock gate.
+# macro's pin load slowed every flop behind the same clock gate. The buffer
+# stands level with the clock pins, which load it with 50 fF.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -46,7 +47,8 @@ foreach {inst gate} $macro_clocks {
   }
   set box [$inst getBBox]
   set x [expr {[$inst getOrient] eq "R0" ? [$box xMin] - 2 * $dbu : [$box xMax] + 2 * $dbu}]
-  $buffer setLocation $x [expr {([$box yMin] + [$box yMax]) / 2}]
+  lassign [[$inst findITerm wclk] getAvgXY] found pin_x pin_y
+  $buffer setLocation $x $pin_y
   $buffer setPlacementStatus PLACED
   $buffer setDoNotTouch 1
 }
@@ -59,8 +61,14 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
 set_propagated_clock [all_clocks]
 
+# Timing repair does not check the slew of the cells that it adds (hold
+# buffers on the shared write masks, inverters on the scan enable), so design
+# repair runs on either side of hold repair.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::flow::setup_margin
+repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
+repair_timing -hold -hold_margin $::flow::hold_margin
+repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
 repair_timing -hold -hold_margin $::flow::hold_margin
 detailed_placement
 check_placement

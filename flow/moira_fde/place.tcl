@@ -20,7 +20,7 @@ global_placement -incremental -timing_driven -routability_driven -density $::flo
 # of a grouped net outside them.
 flow_drop_regions [ord::get_db_block]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
 detailed_placement
 optimize_mirroring
 

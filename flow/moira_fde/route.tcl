@@ -13,6 +13,9 @@ report_worst_slack -max > $out/global_route_slack.rpt
 # repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::flow::setup_margin
+repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
+repair_timing -hold -hold_margin $::flow::hold_margin
+repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
 repair_timing -hold -hold_margin $::flow::hold_margin
 detailed_placement
 global_route -end_incremental

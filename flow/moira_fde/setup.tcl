@@ -56,11 +56,14 @@ namespace eval ::flow {
   variable place_density 0.68
   variable setup_margin 10
   variable hold_margin 5
+  # percent of the slew and load limits kept in hand by every design repair
+  variable slew_margin 20
+  variable cap_margin 10
 
   # clock tree
   variable clock_root_buffer BUFx12_ASAP7_75t_L
   variable clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-  variable macro_clock_buffer BUFx4_ASAP7_75t_L
+  variable macro_clock_buffer BUFx16f_ASAP7_75t_L
 
   # routing
   variable route_adjustment 0.25
