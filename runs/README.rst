@@ -21,6 +21,7 @@ r06    routed              +18.9     0    +6.9      16        0    122,144  n/a
 r07    final, extracted    +25.4     0    +6.0      2         0    113,163  17,326
 r08a   final, extracted    +19.8     0    +5.0      27        0    106,700  16,505
 r08b   final, extracted    +20.1     0    +6.3      11        0    105,400  16,396
+r09    whole sign-off      +24.0     0    +4.9      n/a       0    106,700  16,505
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -47,3 +48,7 @@ The records:
   sign-off. Row r08a is the flow before the change on the same RTL, r08b
   after it. Their cell counts leave out taps, and overflow counts the
   entries of the congestion report.
+- ``r09_first_signoff.rst``: the first whole sign-off run, on the layout of
+  r08a. Its WNS is the sign-off's own at SS and its hold the worst at FF,
+  from extracted parasitics; DRC counts the kit deck's markers beyond the
+  stock ones.
