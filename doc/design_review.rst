@@ -136,3 +136,24 @@ folder under ``tests/unit``, and flow runs by their record under ``runs/``.
      - serious
      - The first stage of the inverse FFT saturates without halving and the gains are halved.
      - the model's link study (no clipped block and no symbol error over 3000 blocks); ``tests/model`` pins the first stage
+   * - T-1
+     - Found by the bench's mutant work. A tap read waiting for enabled cycles with ``adc_valid`` low, withdrawn by a short
+       ``reg_rst_n``, left the clk side waiting on the band decoded from the next request's address, so no later access was
+       acknowledged until ``rst_n``; with the same band, the next read returned the old access's data.
+     - serious
+     - The clk side keeps the band of the access in flight, lets a withdrawn access finish without raising done, serves
+       configuration and ID accesses meanwhile, and holds a new tap access until it has finished.
+     - bench ``reset_reg`` (withdrawn tap reads followed at once by each kind of access)
+   * - T-2
+     - Found by a surviving mutant. The band's inverse FFT computed all 32 samples, but the difference half of its first
+       stage and one twiddle multiplier feed only the odd samples that the band discards, about 2,700 cells per band.
+     - minor
+     - ``mf_fft32_kept`` computes only the kept samples, bit for bit as the full transform.
+     - ``tests/unit/fft`` (kept samples against the model); every bench run
+   * - T-3
+     - Found in the first synthesis. Registers are kept as written, so every macro wrapper kept 64 write-mask and 64 data pin
+       registers even where the mask was constant and 16 data bits were zero, about 1,200 flops.
+     - minor
+     - The wrappers take the word width and the number of mask groups as parameters and register only those bits.
+     - every bench run; the synthesized register count in the specification
+

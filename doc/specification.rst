@@ -506,6 +506,18 @@ twice these pitches and 1.6 um on M8 and M9, dropped 5.5% on VDD and 6.3% on VSS
 two-lane design, at the default switching activity of the slow corner, so the figure is an upper estimate. Its straps take
 about 14% of the M5 tracks and a quarter of the M6 tracks. Signals route on M1 to M7.
 
+Clock trees
+-----------
+
+``clk`` reaches about 19,000 register clock pins through some 300 clock gates and the 15 macros' clock pins. The tree is
+built from a BUFx12 root with BUFx4 to BUFx12 buffers on M4 to M7, and its wire is estimated on M5. The macros are taken off
+the tree while it is built: each macro's ``wclk`` and ``rclk`` then hang on the root of its wrapper's gated clock through a
+BUFx16f placed level with the pins. The macro is thus clocked a little before its pin registers, which eases the hold
+repair at its inputs (the kit's view asks for 50 ps of hold there), and its 50 fF of pin load no longer slows the flops
+behind the same gate. ``reg_clk`` has its own small tree. At the slow corner the first whole sign-off run measured an
+insertion delay of 259 ps on ``clk``, 28.8 ps of skew, 27.4 ps of clock-pin slew at the typical corner (limit 60) and 7.5
+ps of skew between the registers at the ports.
+
 Implementation figures
 ======================
 
