@@ -144,6 +144,8 @@ $(VIEWS_SDC): $(SDC_FUNC)
 # sign-off on the final layout, and its early checks on the placed one
 signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
+	$(MAKE) reset-x equiv
+	sh tests/scan/run.sh
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DEF) --out $(EARLY_DIR)
