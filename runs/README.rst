@@ -22,6 +22,7 @@ r07    final, extracted    +25.4     0    +6.0      2         0    113,163  17,3
 r08a   final, extracted    +19.8     0    +5.0      27        0    106,700  16,505
 r08b   final, extracted    +20.1     0    +6.3      11        0    105,400  16,396
 r09    whole sign-off      +24.0     0    +4.9      n/a       0    106,700  16,505
+r10    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,396
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -52,3 +53,5 @@ The records:
   r08a. Its WNS is the sign-off's own at SS and its hold the worst at FF,
   from extracted parasitics; DRC counts the kit deck's markers beyond the
   stock ones.
+- ``r10_second_signoff.rst``: the whole sign-off run on the layout of r08b,
+  recorded in ``signoff.csv``.
