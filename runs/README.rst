@@ -23,6 +23,7 @@ r08a   final, extracted    +19.8     0    +5.0      27        0    106,700  16,5
 r08b   final, extracted    +20.1     0    +6.3      11        0    105,400  16,396
 r09    whole sign-off      +24.0     0    +4.9      n/a       0    106,700  16,505
 r10    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,396
+r11    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,396
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -55,3 +56,5 @@ The records:
   stock ones.
 - ``r10_second_signoff.rst``: the whole sign-off run on the layout of r08b,
   recorded in ``signoff.csv``.
+- ``r11_signoff_pass.rst``: the same layout with the pending list empty,
+  SIGNOFF PASS.
