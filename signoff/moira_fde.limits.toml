@@ -89,3 +89,8 @@ min = 1500
 [[goal]]
 figure = "bench_max_sample_to_symbol_cycles"
 max = 136
+
+# outline frozen with the RTL: die of 251.424 x 127.980 um at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 32178
