@@ -13,8 +13,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_64x64 */
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 
 # scan shift mode
-# scan_en high selects the scan input of every flop and opens every clock gate. The kit's clock-gate view then passes
-# only the falling clock edge in OpenSTA, so this mode needs a timing copy of it whose falling arc has lost its condition.
+# scan_en high selects the scan input of every flop and opens every clock gate. OpenSTA then passes no rising edge
+# through the kit's clock-gate view, so the gated registers are timed in this mode only with the mended copy of that view
+# that the sign-off command provides; the flow's own timing of this mode leaves them untimed.
 set_case_analysis 1 [get_ports scan_en]
 
 # drivers and loads

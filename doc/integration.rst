@@ -20,7 +20,7 @@ Views
      - the routed block with its cells, macros left as the kit's abstracts
    * - LEF
      - ``make views``
-     - outline, pins on M4 to M7 at their edges, obstructions on M1 to M7, supply pins on M9
+     - outline, pins on M4 to M7 at their edges, obstructions on M1 to M9, supply pins on M9
    * - Liberty
      - ``make views``
      - one timing model per corner (SS, TT, FF), written from the routed block with the block's SDC
@@ -96,7 +96,9 @@ to M7, and it carries the chip grid's M8 and M9 straps, which the chip connects 
 drop limit of 3% is shared between the levels: the block's own analysis feeds the grid at the bump sites above it, so the
 chip's drop from the bumps to the block's M9 straps adds to it and must be budgeted by the chip.
 
-Signal routing uses M1 to M7 only, so chip-level wires may cross the block on M8 and M9 between the grid straps.
+The router takes signals on M2 to M7 and the clock trees on M4 to M7, and M8 and M9 hold only the grid straps. The LEF
+abstract obstructs every layer from M1 to M9 over the whole outline, so the chip router keeps its wires off the block. No
+run has checked chip wires over the block between the straps.
 
 Scan
 ====

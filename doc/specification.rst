@@ -504,7 +504,8 @@ The grid was sized from a static drop estimate on the first placed design, fed o
 rail on a 50 um pitch, every bump feeding the M9 straps under its pad) with 3 mW per macro. The first grid, with straps at
 twice these pitches and 1.6 um on M8 and M9, dropped 5.5% on VDD and 6.3% on VSS. The grid above drops 1.9% and 1.7% on the
 two-lane design, at the default switching activity of the slow corner, so the figure is an upper estimate. Its straps take
-about 14% of the M5 tracks and a quarter of the M6 tracks. Signals route on M1 to M7.
+about 14% of the M5 tracks and a quarter of the M6 tracks. The router takes signals on M2 to M7 and the clock trees on M4
+to M7. M1 holds only the cells' own pins and rails, and M8 and M9 hold only the grid straps.
 
 Clock trees
 -----------
