@@ -344,8 +344,11 @@ Modes
 -----
 
 In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and both clocks come from the tester at 10 ns, timed
-together. Full scan uses 8 chains whose lengths differ by at most one flop, stitched by placement after global placement.
-The ``reg_clk`` flops sit at the tail of one chain behind a lockup latch.
+together. Full scan uses 8 chains whose lengths differ by at most one flop. Each chain takes the flops of one eighth of the width,
+stitched by location after global placement. Once the clock tree is built, the flops between the ends of each chain are
+put in the tree's order, so that flops on one leaf buffer follow each other and leaves that share a parent follow each
+other. A shift path then spans little of the tree that its two flops do not share, which keeps the hold repair of the
+chains small. The ``reg_clk`` flops sit at the tail of one chain behind a lockup latch.
 
 Pipeline and latency
 ====================

@@ -229,3 +229,190 @@ proc flow_scan_ports_by_x {names} {
   }
   lmap item [lsort -integer -index 0 $items] {lindex $item 1}
 }
+
+# instances that a net feeds, as {inst pin} pairs
+proc flow_net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+proc flow_is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# next chain element after a net: the scan input or lockup latch that it
+# reaches through buffers and inverters, or the scan output port
+proc flow_scan_next {net} {
+  set front [list $net]
+  set seen {}
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    foreach load [flow_net_loads $net] {
+      lassign $load inst pin
+      if {$pin eq "SI" || ($pin eq "D" && [string match DLL* [[$inst getMaster] getName]])} {
+        return [list cell $inst]
+      }
+      if {[flow_is_repeater $inst]} {
+        lappend front [[flow_output_term $inst] getNet]
+      }
+    }
+  }
+  return {}
+}
+
+# chain elements from a scan input port to its scan output port
+proc flow_scan_chain {in_port} {
+  set net [[[ord::get_db_block] findBTerm $in_port] getNet]
+  set chain {}
+  while 1 {
+    lassign [flow_scan_next $net] kind item
+    if {$kind ne "cell"} {
+      break
+    }
+    lappend chain $item
+    set net [[flow_output_term $item] getNet]
+  }
+  if {$kind ne "port"} {
+    error "flow: chain from $in_port ends without a scan output"
+  }
+  return $chain
+}
+
+# clock-tree path of a register, root first, and its leaf driver
+proc flow_clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set path [linsert $path 0 [$driver getName]]
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    set net [$input getNet]
+  }
+  return $path
+}
+
+# Reorder the flops between the first and last of each chain segment so that
+# flops on one clock-tree leaf follow each other and leaves follow the tree's
+# own order. The stitch by location crosses leaf clusters wherever a column
+# passes one, and each crossing is a shift path whose two clocks share
+# little of the tree, which hold repair then buffers.
+proc flow_scan_order_by_leaf {segment} {
+  if {[llength $segment] < 4} {
+    return $segment
+  }
+  set first [lindex $segment 0]
+  set last [lindex $segment end]
+  set groups {}
+  foreach inst [lrange $segment 1 end-1] {
+    dict lappend groups [join [flow_clock_path $inst] /] $inst
+  }
+  set order [list $first]
+  lassign [flow_centre $first] x y
+  foreach key [lsort [dict keys $groups]] {
+    set walk [flow_scan_walk [dict get $groups $key] $x $y]
+    lappend order {*}$walk
+    lassign [flow_centre [lindex $walk end]] x y
+  }
+  lappend order $last
+  return $order
+}
+
+# restitch every chain in leaf order, keeping its members, its ends and the
+# lockup latch, and remove the repeaters that only fed the old scan inputs
+proc flow_scan_restitch {in_ports} {
+  set block [ord::get_db_block]
+  set crossings_before 0
+  set crossings_after 0
+  foreach port $in_ports {
+    set chain [flow_scan_chain $port]
+    set segments {}
+    set segment {}
+    foreach inst $chain {
+      if {[string match DLL* [[$inst getMaster] getName]]} {
+        lappend segments $segment [list $inst]
+        set segment {}
+      } else {
+        lappend segment $inst
+      }
+    }
+    lappend segments $segment
+    foreach segment $segments {
+      set order [flow_scan_order_by_leaf $segment]
+      incr crossings_before [flow_scan_leaf_changes $segment]
+      incr crossings_after [flow_scan_leaf_changes $order]
+      if {$order eq $segment} {
+        continue
+      }
+      for {set index 1} {$index < [llength $order]} {incr index} {
+        set input [[lindex $order $index] findITerm SI]
+        $input disconnect
+        $input connect [flow_output_net [lindex $order [expr {$index - 1}]]]
+      }
+    }
+  }
+
+  # repeaters left without loads
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![flow_is_repeater $inst] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set net [[flow_output_term $inst] getNet]
+      if {$net ne "NULL" && ([llength [$net getBTerms]] || [llength [flow_net_loads $net]])} {
+        continue
+      }
+      if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set again 1
+    }
+  }
+  list $crossings_before $crossings_after $removed
+}
+
+proc flow_scan_leaf_changes {order} {
+  set changes 0
+  set previous ""
+  foreach inst $order {
+    set leaf [lindex [flow_clock_path $inst] end]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr changes
+    }
+    set previous $leaf
+  }
+  return $changes
+}

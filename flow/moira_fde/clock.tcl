@@ -56,6 +56,14 @@ global_connect
 detailed_placement
 set_propagated_clock [all_clocks]
 
+# scan chains in clock-tree order
+set in_ports {}
+for {set chain 0} {$chain < $::flow::scan_chains} {incr chain} {
+  lappend in_ports scan_in\[$chain\]
+}
+lassign [flow_scan_restitch $in_ports] before after removed
+flow_log "scan restitch: leaf changes along the chains $before before, $after after; $removed repeaters removed"
+
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FLOW)
