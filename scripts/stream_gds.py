@@ -6,11 +6,18 @@ import sys
 
 import klayout.db as db
 
+
+# under klayout -zz a message given to sys.exit leaves the exit status at 0
+def fail(message):
+    print(f"stream_gds: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
 names = ["def", "gds", "top", "tech", "lefs", "cells", "allow_empty"]
 args = {name: globals().get(name, "") for name in names}
 missing = [name for name in names[:6] if not args[name]]
 if missing:
-    sys.exit(f"stream_gds: missing {', '.join(missing)}")
+    fail(f"missing {', '.join(missing)}")
 
 # layer map and LEF/DEF options of the platform
 # The technology file names its LEFs relative to a DEF of the stock flow, so
@@ -25,7 +32,7 @@ layout = db.Layout()
 layout.read(args["def"], options)
 top = layout.cell(args["top"])
 if top is None:
-    sys.exit(f"stream_gds: no cell {args['top']} in {args['def']}")
+    fail(f"no cell {args['top']} in {args['def']}")
 
 # cell abstracts from LEF give way to the cells' layouts
 masters = set()
@@ -49,7 +56,7 @@ placed = {layout.cell(index).name for index in top.called_cells()}
 empty = sorted(name for name in placed & masters if layout.cell(name).is_empty())
 missing = [name for name in empty if not (allowed and allowed.fullmatch(name))]
 if missing:
-    sys.exit(f"stream_gds: no layout for {', '.join(missing[:10])}")
+    fail(f"no layout for {', '.join(missing[:10])}")
 
 layout.write(args["gds"])
 print(f"stream_gds: wrote {args['gds']} with {len(placed)} cells under {args['top']}")
