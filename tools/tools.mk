@@ -61,13 +61,6 @@ timing: $(PLACE_DB)
 	@STAGE_DB=$(PLACE_DB) $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit -log $(BUILD)/checks/timing.log scripts/timing_summary.tcl > /dev/null
 	@cat $(BUILD)/checks/timing_summary.rpt
 
-# hand-off views, each timing model in a session of its own
-$(VIEWS_DIR)/$(DESIGN).lef: $(FINAL_DB) $(VIEWS_SDC) $(FLOW_BLOCK)/views.tcl
-	$(call layout,views_lef,$(FLOW_BLOCK)/views.tcl) || { tail -30 $(@D)/views_lef.log; exit 1; }
-
-$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(FINAL_DB) $(VIEWS_SDC) $(FLOW_BLOCK)/views.tcl
-	VIEW_CORNER=$* $(call layout,views_$*,$(FLOW_BLOCK)/views.tcl) || { tail -30 $(@D)/views_$*.log; exit 1; }
-
 # bump feed points of the final layout for the static drop analysis
 $(FINAL_DIR)/bumps.toml: $(FINAL_DB) scripts/bump_sources.tcl
 	STAGE_DB=$(FINAL_DB) BUMPS_FILE=$@ $(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit \

@@ -1,0 +1,29 @@
+# target checks on the final layout
+# Makefile includes this file after tools.mk. Each corner is timed in a
+# session of its own, and the rule fails on a FAIL line, a failed session or
+# a report without its closing count of checks.
+
+TARGETS_DIR ?= $(BUILD)/targets
+TARGETS_DB ?= $(FINAL_DB)
+TARGETS_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+export TARGETS_DIR TARGETS_DB TARGETS_SPEF
+
+.PHONY: check-targets
+check-targets: $(FINAL_DB)
+	@mkdir -p $(TARGETS_DIR)
+	@rm -f $(TARGETS_DIR)/targets*.rpt
+	@status=0; \
+	for corner in slow fast; do \
+	  TARGETS_CORNER=$$corner /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(TARGETS_DIR)/targets_$$corner.time \
+	    $(LAYPNR) -threads 4 -no_splash -no_init -exit -log $(TARGETS_DIR)/targets_$$corner.log scripts/targets.tcl \
+	    > /dev/null || status=1; \
+	  cat $(TARGETS_DIR)/targets_$$corner.rpt >> $(TARGETS_DIR)/targets.rpt 2> /dev/null; \
+	  if ! grep -q "^$$corner corner: .* checks failed" $(TARGETS_DIR)/targets.rpt; then \
+	    status=1; echo "FAIL $$corner session did not finish, see $(TARGETS_DIR)/targets_$$corner.log" >> $(TARGETS_DIR)/targets.rpt; \
+	    tail -3 $(TARGETS_DIR)/targets_$$corner.log; \
+	  fi; \
+	done; \
+	grep -v '^ ' $(TARGETS_DIR)/targets.rpt; \
+	if grep -q '^FAIL' $(TARGETS_DIR)/targets.rpt; then status=1; fi; \
+	cat $(TARGETS_DIR)/targets_slow.time $(TARGETS_DIR)/targets_fast.time; \
+	exit $$status
