@@ -10,6 +10,7 @@ SIGNOFF_SDC_DIR ?= /opt/signoff
 
 BUILD ?= build/$(DESIGN)
 PICTURE ?= doc/images/$(DESIGN)_placed.png
+ROUTED_PICTURE ?= doc/images/$(DESIGN)_routed.png
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -62,12 +63,15 @@ FINAL_DEF := $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS := $(FINAL_DIR)/$(DESIGN).gds
 export NETLIST FLOORPLAN_DB PLACE_DB PLACE_DEF CLOCK_DB ROUTE_DB FINAL_DB FINAL_DEF
 
-# hand-off views, one timing model and one SPEF for each corner
+# hand-off views: the abstract, and a timing model and each mode's constraints for each corner
 VIEW_CORNERS := slow typical fast
+VIEW_MODES := func shift
 VIEWS_SDC := $(VIEWS_DIR)/$(DESIGN)_views.sdc
-VIEWS := $(VIEWS_DIR)/$(DESIGN).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
-export VIEWS_SDC
+FINAL_SPEF := $(FINAL_DIR)/$(DESIGN).spef
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner)_arrival.txt)
+VIEW_CONSTRAINTS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
+VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_supply.v $(VIEW_MODELS) $(VIEW_CONSTRAINTS)
+export VIEWS_SDC FINAL_SPEF
 
 # sign-off
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -77,8 +81,8 @@ SIGNOFF_CORES ?= 8
 
 BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(SDC_FLOW) $(wildcard $(FLOW_LIB)/*.tcl)
 
-.PHONY: all synth floorplan place clock route final gds views bumps picture ir check-floorplan check-route ci-flow \
-  timing slvt signoff early reset-x ci clean FORCE
+.PHONY: all synth floorplan place clock route final gds views handoff check-views bumps picture picture-routed ir \
+  check-floorplan check-route ci-flow timing signoff early reset-x ci clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -91,6 +95,7 @@ gds: $(FINAL_GDS)
 views: $(VIEWS)
 bumps: $(FINAL_DIR)/bumps.toml
 picture: $(PICTURE)
+picture-routed: $(ROUTED_PICTURE)
 ir: $(IR_DIR)/ir.rpt
 
 # content stamps
@@ -125,6 +130,8 @@ $(IR_DIR)/inputs.sha: $(PLACE_DB) FORCE
 
 include tools/tools.mk
 include tools/equiv.mk
+include tools/targets.mk
+include tools/handoff.mk
 
 # GDS of the final layout, the cells' own layouts merged in
 # The register files ship no layout, so their cells stay empty.
@@ -141,11 +148,67 @@ $(VIEWS_SDC): $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
+# hand-off folder for chip integration
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN)_supply.v $(notdir $(VIEW_MODELS)))
+HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
+HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/,$(wildcard model/mfmodel/*.py))
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef README.txt) \
+  $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MODEL)
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+
+$(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/%: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(FINAL_DIR)/$* $@
+
+$(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_MODEL): $(HANDOFF_DIR)/%: %
+	@mkdir -p $(@D)
+	cp $< $@
+
+# each SDC is read back in OpenROAD on the routed netlist, and any message fails it
+$(HANDOFF_SDC): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/% $(HANDOFF_DIR)/$(DESIGN).v scripts/sdc_readback.tcl
+	READBACK_SDC=$< READBACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v READBACK_CORNER=$(lastword $(subst _, ,$(basename $*))) \
+	  openroad -threads 1 -no_splash -exit scripts/sdc_readback.tcl > $(VIEWS_DIR)/readback_$(basename $*).log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/readback_$(basename $*).log; exit 1; }
+	@if sed -n '/^readback start/,/^readback end/p' $(VIEWS_DIR)/readback_$(basename $*).log | grep -E 'WARNING|ERROR|Error'; then \
+	  echo "$<: messages while reading back"; exit 1; fi
+	cp $< $@
+
+$(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,$(notdir $(filter %_arrival.txt,$(VIEW_MODELS)))) scripts/handoff_readme.py
+	python3 scripts/handoff_readme.py --folder $(HANDOFF_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) > $@
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --database $(FINAL_DB) $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%) > $@.new
+	mv $@.new $@
+
+# the hand-off folder as it stands, against the floorplan and the port budgets of the limits
+check-views:
+	python3 scripts/check_views.py --handoff $(HANDOFF_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) --modes $(VIEW_MODES) \
+	  --limits signoff/$(DESIGN).limits.toml --setup $(FLOW_BLOCK)/setup.tcl --driver-libs \
+	  $(foreach lib,$(call cell_libs,RVT,SS),slow=$(lib)) $(foreach lib,$(call cell_libs,RVT,TT),typical=$(lib)) \
+	  $(foreach lib,$(call cell_libs,RVT,FF),fast=$(lib))
+
 # sign-off on the final layout, and its early checks on the placed one
+# The project's own checks run after the command whatever its verdict, and
+# the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the
+# recorded figures.
+SIGNOFF_FLAGS ?=
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR)
-	$(MAKE) reset-x equiv
-	sh tests/scan/run.sh
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
+	for check in reset-x equiv check-targets handoff check-views; do \
+	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	sh tests/scan/run.sh || status=1; \
+	exit $$status
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DEF) --out $(EARLY_DIR)
@@ -165,6 +228,11 @@ ci:
 $(PICTURE): $(PLACE_DEF) scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash -no_init scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# picture of the final layout, cells coloured by unit
+$(ROUTED_PICTURE): $(FINAL_DB) scripts/picture_routed.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/picture_routed.py -rd def=$(FINAL_DEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@
 
 clean:
 	rm -rf $(BUILD)

@@ -311,8 +311,11 @@ Enable
 in cycle ``c`` lets the edge at the end of ``c`` advance every datapath register, SRAM port and adaptation state of its
 region. Every datapath and adaptation register bank sits behind an ``mf_clock_gate`` whose enable is the replica, ANDed
 with the bank's own condition where it has one, and ORed with the synchronized reset. The test enable of every gate is
-``scan_en``. The input and enable registers, the reset synchronizers, the register port and the configuration registers are
-clocked every cycle, so reset and register accesses work while ``adc_valid`` is low. Band outputs are valid only in enabled
+``scan_en``. A macro's read and write enables are wrapper registers behind the wrapper's gate, which also clocks the macro,
+so the replica reaches each SRAM port through that gate's enable. The input and enable registers, the reset synchronizers,
+the register port, the configuration registers and each band's host-access sequencer are clocked every cycle, so reset and
+register accesses work while ``adc_valid`` is low. The sequencer's own gates open on a host request, since a request can
+come in any cycle. Band outputs are valid only in enabled
 cycles (``b*_valid`` is the output register ANDed with the replica), so each symbol is transferred exactly once.
 
 .. list-table::
