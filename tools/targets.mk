@@ -27,3 +27,18 @@ check-targets: $(FINAL_DB)
 	if grep -q '^FAIL' $(TARGETS_DIR)/targets.rpt; then status=1; fi; \
 	cat $(TARGETS_DIR)/targets_slow.time $(TARGETS_DIR)/targets_fast.time; \
 	exit $$status
+
+# hold buffers by the path that they serve, at one corner a session; the
+# final layout and the parasitics beside it by default
+HOLD_DB ?= $(FINAL_DB)
+HOLD_SPEF ?=
+HOLD_CORNER ?= fast
+HOLD_DIR ?= $(BUILD)/holdclass
+HOLD_REPORT := $(HOLD_DIR)/$(if $(filter fast,$(HOLD_CORNER)),hold_buffers,hold_buffers_$(HOLD_CORNER)).rpt
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(HOLD_DIR)
+	@HOLD_CORNER=$(HOLD_CORNER) STAGE_DB=$(HOLD_DB) STAGE_SPEF=$(HOLD_SPEF) HOLD_DIR=$(HOLD_DIR) $(LAYPNR) -threads 2 \
+	  -no_splash -no_init -exit -log $(HOLD_DIR)/hold_buffers_$(HOLD_CORNER).log scripts/hold_buffers.tcl > /dev/null \
+	  || { tail -20 $(HOLD_DIR)/hold_buffers_$(HOLD_CORNER).log; exit 1; }
+	@sed -n '3p;/^classes/,/^$$/p' $(HOLD_REPORT)

@@ -67,8 +67,8 @@ $(FINAL_DIR)/bumps.toml: $(FINAL_DB) scripts/bump_sources.tcl
 	  -log $(FINAL_DIR)/bumps.log scripts/bump_sources.tcl > /dev/null || { tail -20 $(FINAL_DIR)/bumps.log; exit 1; }
 	@grep -c '"M9"' $@
 
-# router violations, unrouted nets and extracted slack of the routed design
-check-route: $(ROUTE_DB)
+# router violations, unrouted nets and extracted slack of the final routed design
+check-route: $(FINAL_DB)
 	@mkdir -p $(CHECKS_DIR)
 	@$(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit -log $(CHECKS_DIR)/route.log scripts/check_route.tcl > /dev/null || { tail -30 $(CHECKS_DIR)/route.log; exit 1; }
 	@cat $(CHECKS_DIR)/route.rpt
