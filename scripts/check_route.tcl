@@ -1,6 +1,6 @@
-# routed design: router violations, unrouted nets and slack on extracted wires
+# final routed design: router violations, unrouted nets and slack on extracted wires
 source $::env(FLOW_BLOCK)/setup.tcl
-flow_load_stage $::env(ROUTE_DB) {slow fast} 1
+flow_load_stage $::env(FINAL_DB) {slow fast} 1
 
 set block [ord::get_db_block]
 set out $::env(CHECKS_DIR)
@@ -15,7 +15,7 @@ proc verdict {name ok detail} {
 }
 
 # the router's own report of the last detailed route
-set drc_file [file join $::env(ROUTE_DIR) drc.rpt]
+set drc_file [file join $::env(FINAL_DIR) drc.rpt]
 set violations -1
 if {[file exists $drc_file]} {
   set handle [open $drc_file]
@@ -40,10 +40,8 @@ set opens [check_wiring]
 verdict opens [expr {$opens == 0}] "$opens faults in the wiring"
 
 # slack at both corners on extracted wires
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/route.spef
+  read_spef -corner $corner [file join $::env(FINAL_DIR) $::env(DESIGN).spef]
 }
 set setup [worst_slack -max]
 set hold [worst_slack -min]

@@ -10,13 +10,10 @@ global_route -congestion_report_file $out/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $out/global_route_slack.rpt
 
-# repair on global routes
+# setup repair on global routes; hold waits for the extraction
 global_route -start_incremental
 repair_timing -setup -setup_margin $::flow::setup_margin
 repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
-repair_timing -hold -hold_margin $::flow::hold_margin
-repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
-repair_timing -hold -hold_margin $::flow::hold_margin
 detailed_placement
 global_route -end_incremental
 
