@@ -34,6 +34,8 @@ layout_checks() {
   step flow make ci-flow THREADS="$threads"
   step early make early
   step final make final THREADS="$threads"
+  step targets make check-targets
+  step views sh -c 'make -j3 VIEW_THREADS=2 handoff && make check-views'
   step scan-shift sh tests/scan/run.sh
   step equivalence make equiv
 }
