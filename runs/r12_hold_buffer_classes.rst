@@ -77,7 +77,7 @@ further down the tree. The macro class fell from 1,053 to 175, but the hold need
 not load the pin registers' inputs, needs a clock source ahead of the wrapper's gate and so a second gate for each macro,
 which the frozen RTL does not have. The macro class is left as it stands.
 
-A second trial moved the clock stage's hold repair into the final stage as well. It gave 2,276 buffers, more than with the
+A second trial moved the clock stage's hold repair into the final stage as well. It gave 2,304 buffers, more than with the
 repair after the tree (2,113), so the clock stage keeps its repair.
 
 Results
@@ -85,16 +85,16 @@ Results
 
 The flow's own figures on its final extraction, setup at the slow corner and hold at the fast one:
 
-=====================================  ========  ==========  ============  ==========  ===========  ============
-Layout                                 Commit    Hold        scan / macro  functional  Setup WNS    Hold WNS
-                                                 buffers     buffers       buffers     (ps)         (ps)
-=====================================  ========  ==========  ============  ==========  ===========  ============
-stitch by location (r11's flow)        5d90e42   5,894       3,756 / 1,017 1,021       +20.1        +6.3
-chains in tree order                   689a921   2,517       79 / 1,053    1,279       +16.6        +7.4
-pin registers delayed (trial)          none      2,707       143 / 175     2,292       +16.0        +6.5
-hold repaired on the extraction        b153d74   2,113       76 / 1,020    914         +19.5        +7.4
-all hold repair in the final (trial)   none      2,276       75 / 1,103    1,008       +22.9        +7.2
-=====================================  ========  ==========  ============  ==========  ===========  ============
+=====================================  ========  ========  ===============  ==========  =========  ========
+Layout                                 Commit    Hold      Scan / macro     Functional  Setup WNS  Hold WNS
+                                                 buffers   buffers          buffers     (ps)       (ps)
+=====================================  ========  ========  ===============  ==========  =========  ========
+stitch by location (r11's flow)        5d90e42   5,894     3,756 / 1,017    1,021       +20.1      +6.3
+chains in tree order                   689a921   2,517     79 / 1,053       1,279       +16.6      +7.4
+pin registers delayed (trial)          none      2,707     143 / 175        2,292       +16.0      +6.5
+hold repaired on the extraction        b153d74   2,113     76 / 1,020       914         +19.5      +7.4
+all hold repair in the final (trial)   none      2,304     75 / 1,103       1,008       +22.9      +7.2
+=====================================  ========  ========  ===============  ==========  =========  ========
 
 The port class stayed at 100 to 118 buffers throughout. Scan shift through all eight chains and the equivalence check of the
 routed netlist passed on the layouts of 689a921 and b153d74. The sign-off figures of the kept flow are those of r13.
