@@ -65,10 +65,11 @@ Macro clock timing
 
 Each macro hangs on the root of its wrapper's gated clock through its own ``BUFx16f``, which adds about 25 ps after the
 gate. That is about one level of the register tree, so eight macros (the three spectrum buffers, the accumulators of bins 0
-to 15 in bands 1 and 2, the overlap buffer and both reorder banks) were clocked 2 to 7 ps after their pin registers instead of
-before them, and they carried 993 of the 1,017 macro buffers. The other seven led their pin registers by 15 to 18 ps and
-carried 60 between them. Each macro input needs 39 to 43 ps of hold with the uncertainty. Clocking every macro 20 ps earlier
-would leave 8 of 1,628 input pins short of the margin.
+to 15 in bands 1 and 2, the overlap buffer and both reorder banks) were clocked 2 to 7 ps after their pin registers instead
+of before them, and they carried 993 of the 1,017 macro buffers. The other seven led their pin registers by 15 to 18 ps and
+carried 60 between them. Each macro input needs 39 to 43 ps after the launching edge, which is the view's 50 ps of hold and
+8 ps of uncertainty less the clock reconvergence credit. Clocking every macro 20 ps earlier would leave 8 of 1,628 input
+pins short of the margin.
 
 A trial put the pin registers of every wrapper whose macro led them by less than 30 ps (slow corner) one or two buffers
 further down the tree. The macro class fell from 1,053 to 175, but the hold need moved onto the paths into the pin registers
