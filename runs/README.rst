@@ -24,6 +24,8 @@ r08b   final, extracted    +20.1     0    +6.3      11        0    105,400  16,3
 r09    whole sign-off      +24.0     0    +4.9      n/a       0    106,700  16,505
 r10    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,396
 r11    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,396
+r12    final, extracted    +19.5     0    +7.4      n/a       0    101,313  16,080
+r13    whole sign-off      +24.6     0    +7.3      n/a       0    101,313  16,080
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -58,3 +60,9 @@ The records:
   recorded in ``signoff.csv``.
 - ``r11_signoff_pass.rst``: the same layout with the pending list empty,
   SIGNOFF PASS.
+- ``r12_hold_buffer_classes.rst``: the hold buffers of r11 by class, the
+  scan chains put in clock-tree order and hold repaired on the extraction of
+  the routed design, and two trials that were not kept.
+- ``r13_clean_signoff.rst``: ``make signoff`` whole from a clean checkout,
+  with the target and view checks, recorded in ``signoff.csv``. Its figures
+  are those of release 1.0.

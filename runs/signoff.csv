@@ -4,16 +4,16 @@ moira_fde,bench_sample_to_symbol_cycles,101
 moira_fde,bench_steady_end_ns,14169
 moira_fde,bench_steady_start_ns,11750
 moira_fde,bench_sym_per_kcycle,1500
-moira_fde,cell_area_um2,16395.5
+moira_fde,cell_area_um2,16079.6
 moira_fde,core_area_um2,30556.9
 moira_fde,die_area_um2,32177.2
 moira_fde,excepted_endpoints,676
 moira_fde,exceptions,12
-moira_fde,hold_slack_ns,0.006067
+moira_fde,hold_slack_ns,0.007334
 moira_fde,max_delays_ns,0.709
 moira_fde,period_ns,0.709
-moira_fde,power_mw,158.834
-moira_fde,setup_slack_ns,0.032955
+moira_fde,power_mw,158.29
+moira_fde,setup_slack_ns,0.024579
 moira_fde,synth_cells,95480
 moira_fde,timed_endpoints,80926
-moira_fde,wire_length_um,485467
+moira_fde,wire_length_um,499903
