@@ -252,6 +252,61 @@ sign-off configuration, each entry with its reason:
   beyond every exponent.
 * The default arm of the band's host access sequencer, since no transition or reset gives its eighth state code.
 
+Checks of the layout
+====================
+
+The sign-off command judges the layout. The project's own scripts cover what it does not measure, and ``make signoff``
+runs all of them after the command on the same build. Each was seen to fail once on the bad input in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - What it checks
+     - Seen to fail on
+   * - four-state reset simulation
+     - ``make reset-x``
+     - ``b*_valid`` and ``reg_ack`` known within three cycles of each reset, from both resets and from each alone, and an
+       ``ID`` read after reset
+     - a copy of the RTL whose band symbol-valid register keeps its value in reset (2 failures)
+   * - scan shift
+     - ``tests/scan/run.sh``
+     - the eight chains of the routed netlist traced from ``scan_in`` to ``scan_out``, their lengths and polarity, and a
+       walking pattern shifted through each chain with both clocks at 10 ns
+     - a netlist with one broken stitch
+   * - equivalence
+     - ``make equiv``
+     - the routed netlist against the RTL with ``scan_en`` held at 0, the macros compared at their pins
+     - a netlist with one gate swapped
+   * - targets
+     - ``make check-targets``
+     - on the final layout with its extraction, one corner a session: SLVT share, the enable replicas' reach to every
+       clock-gate enable and SRAM port with its worst setup slack, the broadcast paths' worst setup slack, utilization,
+       each clock's insertion and skew with the macros apart, and the worst hold slack at the fast corner
+     - databases with SLVT cells swapped in, a gate's enable cut, the replicas or the broadcast registers renamed, a macro
+       deleted and a flop moved off its gate, a missing SPEF, and constraints with a 440 ps ``clk`` (enable -148.7 ps,
+       broadcast -27.7 ps)
+   * - hand-off views
+     - ``make check-views``
+     - port names, directions and widths across the netlist, LEF, Liberty models and constraints; each LEF pin on its
+       floorplan edge and layer and the LEF size equal to the frozen die; each model's setup, clock-to-output and hold
+       at the ports against the port budgets at its corner, counted from the mean clock arrival
+     - a missing model, a pin moved along the east edge, a hold arc raised by 150 ps, a port missing from one SDC, an
+       unparsed Liberty line, a wrong LEF size and a truncated GDS
+   * - floorplan and route
+     - ``make check-floorplan``, ``make check-route``
+     - the placed design's regions, macros and pins, and the final database's router violations, unrouted nets, opens
+       and extracted slack at both corners
+     - the route check on a final database without the router's report; the floorplan check was not shown failing in
+       this release
+
+The enable check counts an SRAM port as reached when the macro's pin registers and both of its clocks sit behind one clock
+gate and a replica reaches that gate's enable, since the wrapper registers the read and write enables beside the pins.
+Each band's host-access sequencer is clocked every cycle and its gates open on a host request, so those nine gates are not
+expected to be reached from a replica. A flop on ``clk`` that is neither behind a gate nor on the list of registers clocked
+every cycle, and that holds its value through a multiplexer, would count as a hold multiplexer; the build has none.
+
 Not covered
 ===========
 
