@@ -519,11 +519,15 @@ Clock trees
 ``clk`` reaches about 19,000 register clock pins through some 300 clock gates and the 15 macros' clock pins. The tree is
 built from a BUFx12 root with BUFx4 to BUFx12 buffers on M4 to M7, and its wire is estimated on M5. The macros are taken off
 the tree while it is built: each macro's ``wclk`` and ``rclk`` then hang on the root of its wrapper's gated clock through a
-BUFx16f placed level with the pins. The macro is thus clocked a little before its pin registers, which eases the hold
-repair at its inputs (the kit's view asks for 50 ps of hold there), and its 50 fF of pin load no longer slows the flops
-behind the same gate. ``reg_clk`` has its own small tree. At the slow corner the first whole sign-off run measured an
-insertion delay of 259 ps on ``clk``, 28.8 ps of skew, 27.4 ps of clock-pin slew at the typical corner (limit 60) and 7.5
-ps of skew between the registers at the ports.
+BUFx16f placed level with the pins, so that their 50 fF of pin load does not slow the flops behind the same gate. The
+buffer adds about 25 ps after the gate at the fast corner, about one level of the register tree, so seven macros lead their
+pin registers by 15 to 18 ps and eight are clocked with them. The kit's view asks for 50 ps of hold at a macro input,
+and hold repair covers it at those eight (run r12). ``reg_clk`` has its own small tree.
+
+Hold is repaired after the tree on placement estimates and again in the final stage on the extraction of the routed design,
+where only new and resized cells move and only their nets are routed again. Global routing repairs setup only. At the slow
+corner run r13 measured an insertion delay of 267 ps on ``clk``, 73.1 ps of skew, 33.2 ps of clock-pin slew at
+the typical corner (limit 60) and 8.3 ps of skew between the registers at the ports.
 
 Implementation figures
 ======================
