@@ -4,46 +4,94 @@ Moira-FDE integration
 
 Moira-FDE is delivered as one flat hard block, ``moira_fde``, built with two adaptation lanes. The chip places four of them,
 one per lane, between the ADC rate-matching FIFO on the west and the demapper and FEC on the east. This document lists what
-the chip must provide and what it receives. The ports and registers are specified in the interface document.
+the chip receives and what it must provide. The ports and registers are specified in the interface document. Every figure
+below comes from the clean-checkout sign-off run r13 of commit 1074a3c (``runs/``), unless another run is named.
 
 Views
 =====
+
+``make handoff`` builds every view from the final database of the signed-off flow into ``build/moira_fde/handoff``, with a
+manifest that gives each file's size, its SHA-256 and the commit that built it, and a ``README.txt`` that repeats the points
+below. ``make check-views`` holds the views against each other, the floorplan and the port budgets.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Made by
-     - Contents
+     - File
+     - Contents and what it rests on
    * - GDS
-     - ``make final``
-     - the routed block with its cells, macros left as the kit's abstracts
+     - ``moira_fde.gds``
+     - the routed block with the kit's cell layouts merged in. The register files have no layout in the kit, so their
+       cells are empty, and the chip's merge must allow empty ``fakeregfile_64x64`` and ``fakeregfile_128x64`` cells.
    * - LEF
-     - ``make views``
-     - outline, pins on M4 to M7 at their edges, obstructions on M1 to M9, supply pins on M9
+     - ``moira_fde.lef``
+     - outline of 251.424 x 127.980 um, signal pins on M4 (west and east) and M5 (south), supply pins on M9, obstructions
+       over the whole outline on M1 to M9
    * - Liberty
-     - ``make views``
-     - one timing model per corner (SS, TT, FF), written from the routed block with the block's SDC
+     - ``moira_fde_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one timing model per corner (SS 0.63 V 100 C, TT, FF), each written in a session of its own with the block's
+       ``func`` constraints and no port drivers. The register files have typical views only, derated by 10%, so the arcs
+       through them are estimates. Setup and hold arcs carry the 5% OCV derates, the clock-to-output arcs carry none.
+   * - Mean clock arrival
+     - ``moira_fde_<corner>_arrival.txt``
+     - the mean arrival of ``clk`` and ``reg_clk`` at the block's registers, from which the port budgets count
    * - Netlist
-     - ``make final``
-     - the routed netlist, with scan chains stitched
+     - ``moira_fde.v``, ``moira_fde_supply.v``
+     - the routed netlist with the scan chains stitched, and the same with the supply connections
    * - SPEF
-     - ``make final``
-     - parasitics of the routed block, one file per corner
+     - ``moira_fde.spef``
+     - the one extraction of the routed block. The kit has one set of RC rules, so it serves all three corners, and the
+       timing models were written with it.
    * - SDC
-     - ``constraints/``
-     - ``moira_fde_func.sdc`` and ``moira_fde_shift.sdc``
+     - ``moira_fde_<mode>_<corner>.sdc``
+     - the ``func`` and ``shift`` constraints at the ports, resolved for each corner, since the port delays count from a
+       clock arrival that differs by corner. They name only ports and clocks; the register files' derates and the shift
+       mode's hold exceptions between the two clocks' registers act inside the block and are left out. Each file was read
+       back on the routed netlist without a message.
    * - Reference model
      - ``model/mfmodel``
-     - the bit-exact Python model of the block
+     - the bit-exact Python model of the block; it needs NumPy
+
+No timing model was written for the ``shift`` mode. The ``func`` models carry the arcs of ``scan_in`` and ``scan_out`` but
+none of ``scan_en``, which ``func`` holds at 0. The chip must time the ports with its own drivers and loads, apply its own
+derates to the clock-to-output arcs, and balance its clock tree against the models' clock insertion.
 
 Clocks and timing budgets
 =========================
 
-``clk`` must arrive at 709 ps with at most 21 ps of setup and 8 ps of hold uncertainty, and ``reg_clk`` at 5 ns, asynchronous
-to it. The block's port budgets count from the mean clock arrival at its registers, so the chip's clock tree must deliver
-``clk`` to the block's clock pin with the same insertion as to the FIFO's and the demapper's registers, less the block's own
-insertion delay given in its Liberty model.
+``clk`` runs at 709 ps with 21 ps of setup and 8 ps of hold uncertainty, and ``reg_clk`` at 5 ns, asynchronous to it. The
+block's port budgets count from the mean clock arrival at its registers. The chip's tree must therefore reach the block's
+clock pin earlier than the FIFO's and the demapper's registers by the block's mean arrival, so that the block's registers
+are clocked with theirs. The insertion delays below are the models' clock-tree arcs at the fastest input edge, and the mean
+arrival is that of the views' sessions at an ideal edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` tree, min to max (ps)
+     - ``clk`` mean arrival (ps)
+     - ``reg_clk`` tree, min to max (ps)
+     - ``reg_clk`` mean arrival (ps)
+   * - SS, 0.63 V, 100 C
+     - 224 to 308
+     - 240
+     - 57 to 60
+     - 59
+   * - TT
+     - 163 to 218
+     - 178
+     - 43 to 46
+     - 44
+   * - FF
+     - 128 to 172
+     - 142
+     - 35 to 37
+     - 36
+
+The spread of ``clk`` over the block's registers comes from its gated branches (73.1 ps of skew at SS), while the
+registers at the ports lie within 8.3 ps of the mean at every corner (sign-off ``clocks``).
 
 .. list-table::
    :header-rows: 1
@@ -69,40 +117,153 @@ insertion delay given in its Liberty model.
      - 40% in, 45% out
      -
 
-Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 5 fF load. ``rst_n`` and ``reg_rst_n`` are
-asynchronous and each enters a two-flop synchronizer, so the chip may drive them from any clock. Both must be asserted at
-power-up.
+The minimum input and output delays are 0 at the mean arrival. The block's hold repair meets that at every input, which
+costs about three buffers on each ADC input. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with
+a 5 fF load. The smallest margins that ``make check-views`` found in the models against these budgets are:
 
-Enable
-======
+.. list-table::
+   :header-rows: 1
 
-``adc_valid`` is the block's only flow control. The block consumes one word in each cycle with ``adc_valid`` high and
-produces output symbols only in such cycles, so the FIFO may drop ``adc_valid`` in any cycle (about one cycle in 64 when the
-recovered sample clock runs slow) without affecting the results. The demapper must accept a symbol in every cycle in which
-``b*_valid`` is high, because the block cannot stall.
+   * - Corner
+     - Input setup
+     - Input hold
+     - Clock to output, late
+     - Clock to output, early
+   * - SS
+     - 173.7 ps (``scan_in[7]``)
+     - 54.5 ps (``reg_req``)
+     - 153.2 ps (``b2_valid``)
+     - 83.4 ps (``scan_out[3]``)
+   * - TT
+     - 255.5 ps (``scan_in[7]``)
+     - 31.6 ps (``reg_wdata[1]``)
+     - 221.4 ps (``b2_valid``)
+     - 50.7 ps (``scan_out[3]``)
+   * - FF
+     - 298.2 ps (``scan_in[7]``)
+     - 21.3 ps (``reg_wdata[1]``)
+     - 260.5 ps (``b2_valid``)
+     - 32.3 ps (``scan_out[3]``)
 
-Register access
-===============
+Pins
+====
 
-The host drives the four-phase handshake on ``reg_clk``. After reset every band is frozen with unknown taps, so the host
-must load all 96 taps while ``adc_valid`` runs (tap accesses wait for enabled cycles), then set the gains and QAM orders and
-release freeze. With the 200 MHz handshake one access takes about 65 cycles of ``clk``.
+Pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the die's
+lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``adc_data[31:0]``
+     - west
+     - M4
+     - y = 29.964 to 48.204
+   * - ``adc_valid``
+     - west
+     - M4
+     - y = 79.308
+   * - ``b0_valid``, ``b0_sym_i``, ``b0_sym_q``
+     - east
+     - M4
+     - y = 86.604 to 88.140
+   * - ``b1_valid``, ``b1_sym_i``, ``b1_sym_q``
+     - east
+     - M4
+     - y = 45.420 to 46.956
+   * - ``b2_valid``, ``b2_sym_i``, ``b2_sym_q``
+     - east
+     - M4
+     - y = 39.756 to 41.292
+   * - ``reg_wdata[31:0]``
+     - south
+     - M5
+     - x = 18.348 to 83.820
+   * - ``reg_write``, ``reg_rst_n``, ``reg_req``, ``reg_rdata``, ``reg_clk``, ``reg_addr``, ``reg_ack``
+     - south
+     - M5
+     - x = 81.420 to 88.236
+   * - ``scan_en``, ``clk``, ``rst_n``
+     - south
+     - M5
+     - x = 100.428 to 103.212
+   * - ``scan_in[i]``
+     - south
+     - M5
+     - x = 4.236, 35.052, 65.964, 96.876, 127.788, 158.604, 189.516, 220.428 for i = 0 to 7
+   * - ``scan_out[i]``
+     - south
+     - M5
+     - x = 19.980, 59.244, 77.100, 106.956, 147.276, 160.812, 191.148, 229.836 for i = 0 to 7
 
 Power
 =====
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at the slow corner). Its own grid runs from M1
-to M7, and it carries the chip grid's M8 and M9 straps, which the chip connects to its bumps above the block. The static
-drop limit of 3% is shared between the levels: the block's own analysis feeds the grid at the bump sites above it, so the
-chip's drop from the bumps to the block's M9 straps adds to it and must be budgeted by the chip.
+The block has one supply pair, ``VDD`` and ``VSS``, at 0.7 V nominal (0.63 V at the slow corner). Its grid runs from the M1
+and M2 rails through straps on M5 to M7, and it carries the chip grid's straps on M8 and M9 (2.0 um every 6.0 um), which are
+the block's supply pins. The router takes signals on M2 to M7 and the clock trees on M4 to M7, so M8 and M9 hold only the
+grid straps. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so the chip router keeps its wires
+off the block. No run has checked chip wires over the block between the straps.
 
-The router takes signals on M2 to M7 and the clock trees on M4 to M7, and M8 and M9 hold only the grid straps. The LEF
-abstract obstructs every layer from M1 to M9 over the whole outline, so the chip router keeps its wires off the block. No
-run has checked chip wires over the block between the straps.
+The static drop limit of 3% is shared between the levels. The block's analysis fed the grid at the bump sites above it: each
+rail has a bump every 50 um both ways, ``VSS`` offset from ``VDD`` by 25 um, the pattern centred on the die, and every bump
+feeds the M9 straps of its net under its 16 um pad (91 feed points for ``VDD`` and 98 for ``VSS``). Each register file was
+taken at 3 mW. On that pattern the block drops 1.26% (8.8 mV) on ``VDD`` and 1.39% (9.7 mV) on ``VSS``. The chip's own
+drop from the bumps to the block's M9 straps adds to this and must stay within the rest of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Activity
+     - Power
+   * - ``func``, TT
+     - bench run ``workload``
+     - 158.3 mW, of which 107.3 mW in the register files, 8.0 mW in the clock tree and 2.15 mW of leakage
+
+Power was computed by the sign-off command on the ``func`` mode at the typical corner only, with the activity of the bench
+run ``workload``, which streams ADC data with ``adc_valid`` low one cycle in 64 and every band adapting once its taps are
+loaded. The ``shift`` mode and the slow and fast corners were not computed. The register files' share rests on their
+typical Liberty views and is an estimate. It comes to 7.2 mW a macro, more than the 3 mW that the drop analysis takes, so
+the drop near the macros is an estimate on the low side.
+
+Reset and bring-up
+==================
+
+Both resets must be asserted at power-up, each for at least three cycles of its own clock. ``rst_n`` and ``reg_rst_n`` are
+asynchronous and each enters a two-flop synchronizer, so the chip may drive them from any clock. After reset every band is
+frozen with unknown taps. The host then:
+
+#. releases both resets with both clocks running;
+#. loads all 96 taps while ``adc_valid`` runs, since tap accesses wait for enabled cycles;
+#. writes each band's gain, QAM order and step, and releases freeze.
+
+Symbols are valid from the first block after the taps are loaded. With the 200 MHz handshake one access takes about 65
+cycles of ``clk``, and the host must wait for ``reg_ack`` to fall before the next request. ``adc_valid`` is the block's only
+flow control: the FIFO may drop it in any cycle, and the demapper must accept a symbol in every cycle with ``b*_valid``
+high, because the block cannot stall.
 
 Scan
 ====
 
-The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 10 ns with ``scan_en`` high. The chip
-connects them to its scan controller. The chain that ends in the ``reg_clk`` flops passes a lockup latch where it enters
-them, so both clocks may be pulsed together from the tester.
+The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 10 ns with ``scan_en`` high and both clocks
+pulsed together from the tester. Chain 0 holds 2,422 flops and chains 1 to 3 and 5 to 7 hold 2,423 each. Chain 4 holds 2,345
+``clk`` flops, then a lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the 77 ``reg_clk`` flops,
+2,422 flops in all. Chains invert, since the kit's scan flop has only an inverted output; the shift simulation of
+``tests/scan`` traces each chain's polarity from the netlist.
+
+Not checked at block level
+==========================
+
+The chip must check:
+
+- flat timing of the block in the chip, including hold at the ports against the FIFO's and demapper's registers, with the
+  chip's clock tree, drivers and loads;
+- the chip's static drop from its bumps to the block's M9 straps, added to the block's own;
+- chip-level DRC, LVS and density with the block's GDS, including the register files' layouts, which this kit lacks;
+- the timing and power of the register files against their real views, since the block used typical-only views;
+- scan shift at chip level through the chip's scan controller, and any ATPG, which the block did not run;
+- dynamic drop and electromigration, which no run of the block covered.
