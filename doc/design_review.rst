@@ -157,3 +157,11 @@ folder under ``tests/unit``, and flow runs by their record under ``runs/``.
      - The wrappers take the word width and the number of mask groups as parameters and register only those bits.
      - every bench run; the synthesized register count in the specification
 
+   * - T-4
+     - Found by measuring the layout. The plan clocks each macro a little before its pin registers to ease hold at its
+       inputs, but its own BUFx16f adds about one level of the register tree, so eight of the fifteen macros are clocked
+       with their pin registers and carry about 1,000 hold buffers on their inputs.
+     - minor
+     - None in the frozen RTL, which has one clock gate per wrapper. Delaying the pin registers instead moved the hold need
+       onto their own inputs and cost more than it saved, so hold repair covers the inputs.
+     - run r12 (hold buffers by class); ``make check-targets`` reports each macro's offset from its pin registers

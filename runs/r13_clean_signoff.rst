@@ -62,6 +62,24 @@ just written, and the routed picture, drawn there during the run; neither is rea
 with the smallest margins of the integration document, among them 54.5 ps of input hold at ``reg_req`` (SS) and 83.4 ps
 of early clock-to-output at ``scan_out[3]`` (SS).
 
+Checks seen to fail
+-------------------
+
+Each of the project's new checks was run once on a bad input, on copies of the layout and views of this flow built before
+this run, and failed with a non-zero status:
+
+- ``make check-targets``: SLVT cells swapped in for every second RVT or LVT cell (57.7%), the enable of the forward FFT's
+  clock gate cut (248 of 249 reached), the replicas renamed (0 reached), a macro deleted (14 of 15), a flop moved to its
+  gate's input clock (1 flop clocked every cycle outside the list), the broadcast registers renamed (no path), the
+  ``reg_clk`` port's loads cut (no register clock pins), a missing SPEF (session did not finish), and the ``clk`` period cut
+  to 440 ps in a copy of the constraints (enable -148.7 ps, broadcast -27.7 ps).
+- ``make check-views``: a model deleted, ``b0_valid`` moved to y = 10 um on the east edge, the slow hold arc of
+  ``adc_valid`` raised by 150 ps (short by 45.4 ps), ``reg_addr[9]`` removed from one SDC, an unparsed line added to a
+  model, the LEF size changed, and a truncated GDS against its manifest.
+- ``make hold-classes``: a placed database without hold buffers.
+- ``make check-route``: a final database without the router's report.
+- ``make reset-x``: a copy of the RTL whose band symbol-valid register keeps its value in reset (2 failures).
+
 Against r11
 -----------
 
