@@ -46,12 +46,12 @@ below. ``make check-views`` holds the views against each other, the floorplan an
    * - SDC
      - ``moira_fde_<mode>_<corner>.sdc``
      - the ``func`` and ``shift`` constraints at the ports, resolved for each corner, since the port delays count from a
-       clock arrival that differs by corner. They name only ports and clocks; the register files' derates and the shift
+       clock arrival that differs by corner. They name only ports and clocks. The register files' derates and the shift
        mode's hold exceptions between the two clocks' registers act inside the block and are left out. Each file was read
        back on the routed netlist without a message.
    * - Reference model
      - ``model/mfmodel``
-     - the bit-exact Python model of the block; it needs NumPy
+     - the bit-exact Python model of the block, which needs NumPy
 
 No timing model was written for the ``shift`` mode. The ``func`` models carry the arcs of ``scan_in`` and ``scan_out`` but
 none of ``scan_en``, which ``func`` holds at 0. The chip must time the ports with its own drivers and loads, apply its own
@@ -237,8 +237,8 @@ Both resets must be asserted at power-up, each for at least three cycles of its 
 asynchronous and each enters a two-flop synchronizer, so the chip may drive them from any clock. After reset every band is
 frozen with unknown taps. The host then:
 
-#. releases both resets with both clocks running;
-#. loads all 96 taps while ``adc_valid`` runs, since tap accesses wait for enabled cycles;
+#. releases both resets with both clocks running,
+#. loads all 96 taps while ``adc_valid`` runs, since tap accesses wait for enabled cycles,
 #. writes each band's gain, QAM order and step, and releases freeze.
 
 Symbols are valid from the first block after the taps are loaded. With the 200 MHz handshake one access takes about 65
@@ -252,7 +252,7 @@ Scan
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 10 ns with ``scan_en`` high and both clocks
 pulsed together from the tester. Chain 0 holds 2,422 flops and chains 1 to 3 and 5 to 7 hold 2,423 each. Chain 4 holds 2,345
 ``clk`` flops, then a lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the 77 ``reg_clk`` flops,
-2,422 flops in all. Chains invert, since the kit's scan flop has only an inverted output; the shift simulation of
+2,422 flops in all. Chains invert, since the kit's scan flop has only an inverted output. The shift simulation of
 ``tests/scan`` traces each chain's polarity from the netlist.
 
 Not checked at block level
@@ -261,9 +261,9 @@ Not checked at block level
 The chip must check:
 
 - flat timing of the block in the chip, including hold at the ports against the FIFO's and demapper's registers, with the
-  chip's clock tree, drivers and loads;
-- the chip's static drop from its bumps to the block's M9 straps, added to the block's own;
-- chip-level DRC, LVS and density with the block's GDS, including the register files' layouts, which this kit lacks;
-- the timing and power of the register files against their real views, since the block used typical-only views;
-- scan shift at chip level through the chip's scan controller, and any ATPG, which the block did not run;
-- dynamic drop and electromigration, which no run of the block covered.
+  chip's clock tree, drivers and loads
+- the chip's static drop from its bumps to the block's M9 straps, added to the block's own
+- chip-level DRC, LVS and density with the block's GDS, including the register files' layouts, which this kit lacks
+- the timing and power of the register files against their real views, since the block used typical-only views
+- scan shift at chip level through the chip's scan controller, and any ATPG, which the block did not run
+- dynamic drop and electromigration, which no run of the block covered

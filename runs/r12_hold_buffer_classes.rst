@@ -4,7 +4,7 @@ r12: hold buffers by class
 The layout signed off in r11 carried 5,894 hold buffers, 5.6 % of its placed cells. ``scripts/hold_buffers.tcl`` (``make
 hold-classes``) classes each buffer by the path that it serves, at the fast corner on the final extraction with the flow's
 constraints, in which ``scan_en`` is free as hold repair sees it. A buffer that reaches a macro pin or a scan input through
-other hold buffers counts as macro or scan; any other one is classed by the worst hold path through it. Every layout below
+other hold buffers counts as macro or scan, and any other one is classed by the worst hold path through it. Every layout below
 was built from a clean build folder at 8 threads, except the trial of the pin registers (4 threads).
 
 Before

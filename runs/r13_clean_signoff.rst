@@ -58,7 +58,7 @@ Hand-off
 (32,178,125) and the one with supply connections (37,622,471), the three timing models (451,683 to 482,891), the LEF
 (32,048), six resolved constraint files (52,807 to 53,073), the three arrival files and the reference model. The manifest
 names commit 1074a3c and notes two files that differed from it in the clone, ``runs/signoff.csv``, which the command had
-just written, and the routed picture, drawn there during the run; neither is read by the flow. ``make check-views`` passed
+just written, and the routed picture, drawn there during the run. Neither is read by the flow. ``make check-views`` passed
 with the smallest margins of the integration document, among them 54.5 ps of input hold at ``reg_req`` (SS) and 83.4 ps
 of early clock-to-output at ``scan_out[3]`` (SS).
 
@@ -105,7 +105,7 @@ enable slack, broadcast slack (ps)     +134.5, not measured  +120.3, +241.3
 The RTL, synthesis and floorplan are those of r11. The flow now reorders the scan chains by clock-tree leaf and repairs hold on
 the extraction of the routed design (run r12), which removed 3,781 hold buffers and 4,087 placed cells. Setup at SS fell by
 8.4 ps, on a path inside band 1 (``u_window.pair_q[44]`` to ``u_weight_high.gain_product_im_q[22]``) that hold buffers do
-not touch; the setup repair after the tree and after global routing now sees a different design. The enable slack of r11
+not touch. The setup repair after the tree and after global routing now sees a different design. The enable slack of r11
 was the placed figure of run r08. The skew grew by 3.5 ps and stays inside every port budget.
 
 An earlier clean-checkout run of commit 8788970, with the reordered chains but hold still repaired on global routes, also gave
