@@ -210,6 +210,16 @@ signoff: final
 	sh tests/scan/run.sh || status=1; \
 	exit $$status
 
+# power of the signed-off layout at the slow and fast corners, with the same workload
+.PHONY: power-corners
+power-corners:
+	@for corner in SS FF; do \
+	  log=$(SIGNOFF_DIR).power_$$corner.log; \
+	  signoff run $(SIGNOFF_CONFIG) -j 4 --only power -D power_corner=$$corner --out $(SIGNOFF_DIR).power_$$corner \
+	    > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
+	  grep -E '^(PASS|FAIL)  power|power_mw' $$log || { echo "no power figure in $$log"; exit 1; }; \
+	done
+
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DEF) --out $(EARLY_DIR)
 
