@@ -220,13 +220,19 @@ drop from the bumps to the block's M9 straps adds to this and must stay within t
    * - Mode and corner
      - Activity
      - Power
+   * - ``func``, SS
+     - bench run ``workload``
+     - 150.1 mW, of which 107.3 mW in the register files, 6.5 mW in the clock tree and 3.41 mW of leakage
    * - ``func``, TT
      - bench run ``workload``
      - 158.3 mW, of which 107.3 mW in the register files, 8.0 mW in the clock tree and 2.15 mW of leakage
+   * - ``func``, FF
+     - bench run ``workload``
+     - 173.9 mW, of which 107.3 mW in the register files, 10.5 mW in the clock tree and 2.07 mW of leakage
 
-Power was computed by the sign-off command on the ``func`` mode at the typical corner only, with the activity of the bench
-run ``workload``, which streams ADC data with ``adc_valid`` low one cycle in 64 and every band adapting once its taps are
-loaded. The ``shift`` mode and the slow and fast corners were not computed. The register files' share rests on their
+Power was computed by the sign-off command on the ``func`` mode, at TT in run r13 and at SS and FF by ``make
+power-corners`` on the same build, with the activity of the bench run ``workload``, which streams ADC data with ``adc_valid`` low one cycle in 64 and every band adapting once its taps are
+loaded. The ``shift`` mode was not computed, since no bench run gives a shift workload. The register files' share rests on their
 typical Liberty views and is an estimate. It comes to 7.2 mW a macro, more than the 3 mW that the drop analysis takes, so
 the drop near the macros is an estimate on the low side.
 

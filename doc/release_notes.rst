@@ -54,7 +54,8 @@ Open items
   them, the power and the static drop) is an estimate, and their GDS cells are empty.
 - The kit's DRC deck runs on a sample of the die's windows on a die of this size, as the sign-off command does.
 - The kit has one set of RC rules, so the SPEF is one extraction for every corner.
-- Power was computed at the typical corner in ``func`` mode only.
+- Power was computed in ``func`` mode only (150.1, 158.3 and 173.9 mW at SS, TT and FF), since no bench run gives a
+  shift workload.
 - The register-file inputs still carry about 1,000 hold buffers, because eight of the fifteen macros are clocked with
   their pin registers rather than ahead of them (run r12). Clocking them earlier needs a second clock gate for each macro,
   which the frozen RTL does not have.

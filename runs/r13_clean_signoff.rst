@@ -115,6 +115,8 @@ buffers). Its figures were not recorded.
 Not checked
 -----------
 
-Power was computed in ``func`` mode at the typical corner only. The register files' timing, power and drop rest on their
-typical-only views and are estimates. The DRC deck ran on a sample of the die's windows, as the command does on a die of
-this size. The one SPEF serves every corner, since the kit has one set of RC rules.
+Power was computed in ``func`` mode only. The sign-off command gives it at TT. ``make power-corners`` then ran the command's
+power check alone on the same build at SS and FF (150.1 and 173.9 mW, in 14 and 12 minutes), after the configuration gained
+the ``power_corner`` variable, whose default is TT. No bench run gives a shift workload. The register files' timing, power
+and drop rest on their typical-only views and are estimates. The DRC deck ran on a sample of the die's windows, as the
+command does on a die of this size. The one SPEF serves every corner, since the kit has one set of RC rules.
