@@ -165,3 +165,127 @@ folder under ``tests/unit``, and flow runs by their record under ``runs/``.
      - None in the frozen RTL, which has one clock gate per wrapper. Delaying the pin registers instead moved the hold need
        onto their own inputs and cost more than it saved, so hold repair covers the inputs.
      - run r12 (hold buffers by class); ``make check-targets`` reports each macro's offset from its pin registers
+
+Release 1.1 change
+==================
+
+Release 1.1 adds symbol clip flags to ``STATUS`` and the revision to ``ID``, made as an ECO on the release 1.0 layout. The
+cases E-1 to E-5 were found on the plan of the change and fixed in it. The cases C-1 to C-7 come from a
+reading of the requirements, the documents and the change by a reader with no part in it, who traced the RTL, the bench
+and the release 1.0 final DEF by hand and simulated nothing. The bench run ``status`` is the release 1.1 run of the
+top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - Flags set by undefined taps at bring-up: the bands compute blocks with random macro contents in gate-level
+       simulation and unknowns in the four-state simulation, and those symbols can clip, so a flag read after tap loading
+       reports clipping that the loaded taps never caused.
+     - serious
+     - The flags are defined only for symbols computed with the loaded taps and gain. The host clears them once the wait
+       after the last tap or gain write has passed (specification, band processing).
+     - bench ``status`` (clear after tap loading, then ``STATUS`` against the model), its gate-level runs in the ECO
+       sign-off configuration, and the four-state reset simulation of the patched copy
+   * - E-2
+     - ``reg_rst_n`` alone performing a ``STATUS`` clear in flight: the clear can already have been performed on the
+       ``clk`` side when the reset drops its request, so the outcome cannot be fixed at the ports.
+     - minor
+     - As for a configuration write, a ``STATUS`` write whose request the reset dropped may or may not have been
+       performed, and the flags are otherwise untouched by that reset (interface, resets).
+     - bench ``status`` (``reg_rst_n`` alone during a clear, either outcome accepted, and a ``STATUS`` read in the first
+       ``reg_clk`` cycle after the release)
+   * - E-3
+     - New flops unbalancing the 8 chains, or landing behind the lockup latch in the ``reg_clk`` tail of chain 4, where a
+       ``clk`` flop would sit among the ``reg_clk`` flops past the latch that separates the two clocks.
+     - serious
+     - Each new flop goes into the nearest of the currently shortest chains, never behind the latch.
+     - the floorplan check's scan rules on the ECO database; the scan shift simulation through every chain at its new
+       length
+   * - E-4
+     - The router moving neighbouring nets and clock trunks while it routes the changed nets, so that paths signed off in
+       release 1.0 change without being timed.
+     - serious
+     - The ECO stage holds the wiring of every other net while the new and touched nets are routed, or else
+       ``nets_rerouted`` is bounded from a first run with the reason. After routing every endpoint is timed at every
+       corner, and any that fails is repaired in the same stage.
+     - the ECO stage; the sign-off configuration's ``[frozen]`` goals (``cells_moved``, ``nets_rerouted``); setup and
+       hold of the ECO sign-off at every corner
+   * - E-5
+     - The four-state reset simulation reading the 1.0 RTL, so that it passes without seeing the flags or the revision.
+     - serious
+     - Its file list and expectations (revision 1, ``STATUS`` after each reset) are part of the ECO's patch and run from
+       the patched copy.
+     - the four-state reset simulation of the patched copy
+   * - C-1
+     - A ``TAP`` read of band 1 waits with ``adc_valid`` low and is withdrawn by a short ``reg_rst_n``. A ``STATUS`` write
+       of 0x3F in the first cycle after the release is acknowledged, but the pending access's set overrides the clear of
+       bits 2:0, so a later read returns 0x01. The fault is in release 1.0, and the change edits the same register.
+     - serious
+     - Both groups of ``STATUS`` take the written clear and the set in one assignment, so the written bits clear and a
+       set in the same cycle wins. The interface gives the outcome for every ``STATUS`` bit (interface, meeting
+       requests).
+     - bench ``status`` (a ``STATUS`` write of 0x3F right after a withdrawn band-1 ``TAP`` read, then a read with
+       ``adc_valid`` still low that must return 0); the equivalence check of the ECO netlist against the patched RTL
+   * - C-2
+     - The flag latency and the clear and set rule were stated on the ``clk`` side, behind the request register, two
+       synchronizer flops and a ``reg_clk`` phase that drifts. A band-1 symbol that clips 3 ``clk`` cycles after a read's
+       ``reg_req`` rose may read as 1 or 0, so a read during traffic compared with the model fails at random and a clear
+       that meets a set cannot be aimed at one cycle.
+     - serious
+     - The interface gives a read and a clear as windows at the ports: a clip transferred before ``reg_req`` rises is
+       seen or removed, one transferred after ``reg_ack`` rises is not, and either outcome is allowed between (interface,
+       symbol clip).
+     - bench ``status`` (reads and clears swept across one clipped symbol, each checked against the windows)
+   * - C-3
+     - The wait after tap loading counted enabled cycles, which firmware cannot see. With the FIFO stopped after tap
+       loading, a wait of 1 us ends with old blocks still in flight, which set the flags when traffic resumes. A gain
+       lowered at an ``adc_valid`` rate of 1 in 3 and cleared in the next access (about 43 enabled cycles) sees the last
+       block with the old gain set the flag again.
+     - serious
+     - The specification derives 48 enabled cycles from the tap or gain write's acknowledge to the clear's request, and
+       gives two waits that firmware can time: ``TAP`` reads while frozen, or ``reg_clk`` cycles at the normal
+       ``adc_valid`` rate (band processing). The bring-up in the integration notes clears the flags after the gain
+       writes.
+     - bench ``status`` (enabled cycles counted up to the clear after tap loading; a gain lowered at 1 in 3 with the
+       clear 40 and 48 enabled cycles after the write)
+   * - C-4
+     - A release 1.0 driver that checks ``STATUS`` against 0 after tap loading can read 0x38 and report refused tap
+       writes that never happened. The release 1.0 bench masks ``STATUS`` with 0x7, so it cannot see this.
+     - minor
+     - ``STATUS`` bits 31:6 read 0 and ignore writes (interface, register map). Firmware tests bits 2:0 for refusals and
+       reads the revision before it uses bits 5:3 (integration, release 1.1).
+     - bench ``status`` (``STATUS`` compared whole, bits 31:6 read 0)
+   * - C-5
+     - ``ID`` was given as the single value 0x4D460000 plus ``LANES``. A driver that compares it whole fails on
+       0x4D460102, as the release 1.0 bench's identity check does, and one that takes ``LANES`` as ``ID`` minus
+       0x4D460000 gets 258.
+     - minor
+     - ``ID`` is given as fields (bits 31:16 0x4D46, 15:8 revision, 7:0 ``LANES``) with the reset values 0x4D460102 and
+       0x4D460106 (interface, register map). Firmware compares bits 31:16 only (integration, release 1.1).
+     - bench ``status`` (revision 1 in ``ID``); the four-state reset simulation of the patched copy
+   * - C-6
+     - Clocking each new flop from the nearest leaf of its clock's tree picks the wrong gate for 27 of the 30. Band 0's
+       slot gates and their flops are interleaved, and a flag beside ``g_slot[3].value_q[2]`` at (238.1, 108.8) is 4.4 um
+       from ``g_slot[6].u_clock_gate`` and 9.1 um from its own gate, so it would capture symbol 6's clip in place of
+       symbol 3's.
+     - serious
+     - Each new flop is clocked from a leaf of its own clock gate's tree, found by the gate's instance name in the
+       reference netlist. Only the three register-port flags take the nearest leaf of the ungated ``clk`` tree.
+     - the ECO stage; the equivalence check of the ECO netlist against the patched RTL
+   * - C-7
+     - The planned tests leave mutants alive. A set taken from the held output flag without ``b*_valid`` passes every
+       planned run, although it sets the flag again at once after a clear when traffic stops after a block whose symbol 7
+       clipped. So does a flag taken from the 8-bit or derotated value, or from one half of the symbol only.
+     - minor
+     - The bench clears with traffic stopped after such a block. The vector case adds, in a band that never clips,
+       symbols with ``y`` exactly -128 and 127 on each axis, including -128 on a rotated index of band 0 or 2, and in the
+       clipping band symbols clipped on I only and on Q only.
+     - bench ``status``; vector case ``clip`` and ``tests/model`` (``test_clip``); mutants on the patched RTL in the
+       ECO sign-off configuration

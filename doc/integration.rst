@@ -245,12 +245,19 @@ frozen with unknown taps. The host then:
 
 #. releases both resets with both clocks running,
 #. loads all 96 taps while ``adc_valid`` runs, since tap accesses wait for enabled cycles,
-#. writes each band's gain, QAM order and step, and releases freeze.
+#. writes each band's gain, QAM order and step with freeze still set,
+#. from release 1.1, waits as the specification gives for the clip bits (band processing) and writes ``STATUS`` with
+   0x38 to clear them,
+#. releases freeze.
 
 Symbols are valid from the first block after the taps are loaded. With the 200 MHz handshake one access takes about 65
 cycles of ``clk``, and the host must wait for ``reg_ack`` to fall before the next request. ``adc_valid`` is the block's only
 flow control: the FIFO may drop it in any cycle, and the demapper must accept a symbol in every cycle with ``b*_valid``
 high, because the block cannot stall.
+
+Blocks computed before the taps and gains are in place can clip, so the clip bits may read 1 until that clear. While the
+bands are still frozen the host can time the wait with ``TAP`` reads, which it cannot once freeze is released. After every
+later gain write the host waits the same before it clears a clip bit.
 
 Scan
 ====
@@ -260,6 +267,36 @@ pulsed together from the tester. Chain 0 holds 2,422 flops and chains 1 to 3 and
 ``clk`` flops, then a lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the 77 ``reg_clk`` flops,
 2,422 flops in all. Chains invert, since the kit's scan flop has only an inverted output. The shift simulation of
 ``tests/scan`` traces each chain's polarity from the netlist.
+
+Release 1.1
+===========
+
+Release 1.1 is made as an ECO on the routed database of release 1.0. The outline, pins, LEF abstract, placement of the
+existing cells, clock tree and power grid are those of release 1.0. It adds symbol clip flags to ``STATUS`` and the
+block's revision to ``ID`` (interface document, register map):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Release 1.0
+     - Release 1.1
+   * - ``ID``
+     - 0x4D460000 plus ``LANES``, 0x4D460002 as built
+     - bits 31:16 0x4D46, bits 15:8 revision 1, bits 7:0 ``LANES``, 0x4D460102 as built
+   * - ``STATUS``
+     - bits 2:0 refused tap access of band 2 to 0, bits 31:3 read 0
+     - bits 2:0 as before, bits 5:3 symbol clip of band 2 to 0, bits 31:6 read 0
+
+The chip must check again:
+
+- firmware that compares ``ID`` whole or takes ``LANES`` as ``ID`` minus 0x4D460000. It must compare bits 31:16 with
+  0x4D46, take ``LANES`` from bits 7:0, and use the clip bits only where bits 15:8 are 1 or more.
+- firmware that reads ``STATUS``. A driver that compares ``STATUS`` with 0 after tap loading can now read up to 0x38 and
+  report refusals that never happened, so it must test bits 2:0 for refused accesses, or read the revision first.
+- the bring-up sequence, which gains the clear of the clip bits (reset and bring-up).
+- flat timing, DRC and LVS of the block in the chip with the 1.1 netlist, SPEF, Liberty models and GDS, and the chip's
+  scan patterns with the 1.1 chains, which hold 30 more ``clk`` flops.
 
 Not checked at block level
 ==========================

@@ -144,12 +144,12 @@ Register map
    * - 0x000
      - ``ID``
      - read only
-     - 0x4D460000 plus ``LANES``
-     - 0x4D460006 (or 0x4D460002)
+     - bits 31:16 0x4D46, bits 15:8 revision, bits 7:0 ``LANES``
+     - 0x4D460102 with ``LANES`` = 2 (0x4D460106 with 6)
    * - 0x001
      - ``STATUS``
      - read, write 1 to clear
-     - bits 2:0, refused tap access of band 2 to 0 (sticky)
+     - bits 2:0 refused tap access and bits 5:3 symbol clip, each of band 2 to 0 (sticky), bits 31:6 read 0
      - 0
    * - 0x010 to 0x012
      - ``BAND_CONFIG`` of band 0 to 2
@@ -163,6 +163,10 @@ Register map
        sign-extended into bits 15:12 and 31:28
      - undefined
 
+The revision is 0 in release 1.0 and 1 from release 1.1, so the host can tell whether ``STATUS`` has the clip bits. Release
+1.0 reads 0x4D460002 with ``LANES`` = 2 (0x4D460006 with 6), and its ``STATUS`` has only bits 2:0. Writes to the bits of
+``STATUS`` that read 0 are ignored.
+
 ``qam64`` selects 64-QAM when set and 16-QAM when clear. A ``BAND_CONFIG`` write takes effect at the next block boundary of
 the stage that uses each field (specification, adaptation), so a block never mixes two settings. Which block first sees it
 depends on where the write falls against the pipeline, within one block.
@@ -173,11 +177,45 @@ Tap access
 A ``TAP`` access is performed only when the band's freeze bit is set and its lane pair has no update in progress or pending.
 A write then loads the accumulator of bin ``m`` with the tap in bits 23:12 and zeros below, and the tap in both tap banks. A
 read returns the accumulator's bits 23:12. Otherwise the access is refused: a write has no effect, a read returns 0, the
-band's ``STATUS`` bit is set, and the access is acknowledged as usual.
+band's refused access bit in ``STATUS`` is set, and the access is acknowledged as usual.
 
 A performed tap access uses the band's macros, which advance only in enabled cycles. Its acknowledge therefore waits while
 ``adc_valid`` is low and follows a few enabled cycles after the request reaches ``clk``. Configuration, ``ID`` and ``STATUS``
 accesses never wait for ``adc_valid``.
+
+Symbol clip
+-----------
+
+``STATUS`` bit 3 + ``b`` is set by every symbol of band ``b`` that leaves with its ``b*_valid`` high and was clipped on the
+way to 8 bits (specification, band processing). A write with a 1 in a bit clears it, and a 0 leaves it. The bits mean
+something only for symbols computed with the loaded taps and gain, so the host clears them after the last tap write and
+after every gain write, once the wait that the specification gives has passed (band processing).
+
+A ``STATUS`` access is performed in one ``clk`` cycle, which comes after ``reg_req`` rises, once the request has passed
+the port's ``reg_clk`` registers and the two synchronizer flops, and before ``reg_ack`` rises. A read returns the bits as
+they stand at the start of that cycle. A clear removes every clip transferred before that cycle, and a clip transferred in
+that cycle or later leaves the bit set. At the ports, for a clipped symbol of the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol transferred
+     - Read
+     - Clear
+   * - before ``reg_req`` rises
+     - sees it
+     - removes it
+   * - after ``reg_req`` rises and before ``reg_ack`` rises
+     - may or may not see it
+     - may or may not remove it
+   * - after ``reg_ack`` rises
+     - does not see it
+     - does not remove it, so the bit is set after the clear
+
+A read therefore returns 1 when the band transferred a clipped symbol after the last clear's ``reg_ack`` rose and before
+the read's ``reg_req`` rose. It returns 0 when the band transferred none after the last clear's ``reg_req`` rose and before
+the read's ``reg_ack`` rose, and either value otherwise. A refused tap access sets its bit before its own ``reg_ack`` rises,
+so every later read sees it and every later clear removes it.
 
 Meeting requests
 ----------------
@@ -197,8 +235,11 @@ Meeting requests
      - The new value applies from the next boundary of that stage; the current block keeps the old value.
    * - Freeze set while an update is in its 16-cycle write window
      - The update in progress completes; the freeze governs the updates whose windows start after it.
-   * - ``STATUS`` write and a refused access
-     - Cannot meet, since the port performs one access at a time.
+   * - ``STATUS`` write and a set of a ``STATUS`` bit in the same ``clk`` cycle
+     - The bits written with 1 clear, and a bit set in that cycle stays set. This holds for every ``STATUS`` bit. A clipped
+       symbol can meet any ``STATUS`` write (symbol clip). A refused access can meet one only while a
+       tap access withdrawn by ``reg_rst_n`` is still finishing, since the port otherwise performs one access at a time.
+       In release 1.0 a ``STATUS`` write performed while a withdrawn tap access was still pending left bits 2:0 unchanged.
    * - Two requests
      - Cannot meet: the handshake admits one access at a time.
 
@@ -208,17 +249,19 @@ Resets
 Both resets must be asserted at power-up, since neither defines the other domain's registers. Each must be held for at
 least three cycles of its own clock, which its two synchronizer flops and the first register behind them need.
 
-``rst_n`` asserted (low) resets the ``clk`` domain: the datapath stops, ``b*_valid`` falls within three cycles and stays low,
-every configuration register returns to its reset value, and the register port acknowledges no request. A request raised or
-pending during this reset is performed after the reset ends and then acknowledged. Macro contents, including the taps, are
-undefined after it. Traffic starts again with hop 0 at the first enabled cycle after the reset ends, and symbols are valid
-from block 1 once taps are loaded.
+``rst_n`` asserted (low) resets the ``clk`` domain: the datapath stops, ``b*_valid`` falls within three cycles and stays
+low, every configuration register returns to its reset value, ``STATUS`` clears with its clip bits, and the register port
+acknowledges no request. A request raised or pending during this reset is performed after the reset ends and then
+acknowledged. Macro contents, including the taps, are undefined after it. Traffic starts again with hop 0 at the first
+enabled cycle after the reset ends, and symbols are valid from block 1 once taps are loaded.
 
-``reg_rst_n`` asserted alone resets only the ``reg_clk`` side of the register port: ``reg_ack`` falls, a request in flight is
-dropped without an acknowledge, and ``reg_req`` is ignored while the reset lasts. The datapath and the configuration
-registers are untouched. A request still high when the reset ends starts a new access, and a request raised in the first
-``reg_clk`` cycle after it is served as usual. A configuration write whose request was dropped by the reset may or may not
-have been performed.
+``reg_rst_n`` asserted alone resets only the ``reg_clk`` side of the register port: ``reg_ack`` falls, a request in flight
+is dropped without an acknowledge, and ``reg_req`` is ignored while the reset lasts. The datapath, the configuration
+registers and the ``STATUS`` bits are untouched. A request still high when the reset ends starts a new access, and a request
+raised in the first ``reg_clk`` cycle after it is served as usual. A configuration or ``STATUS`` write whose request was
+dropped by the reset may or may not have been performed, so a clear of clip bits in flight may or may not take effect. A
+tap access whose request was dropped may or may not be performed. One that waits for enabled cycles finishes in its band
+once they come, a later tap access waits for it, and other accesses are served meanwhile.
 
 Scan
 ====

@@ -178,6 +178,39 @@ Band processing
    exact with 8-bit saturation. The slicer, the error and the LMS work on ``s``, whose QAM grid is the same after a quarter
    turn.
 
+A soft symbol is clipped when step 4 saturates it, that is, when the real or imaginary part of ``y[16 + 2i]`` lies
+outside -128 to 127. The band carries a clip flag with each symbol through its symbol slot and output register. The
+derotation does not count, so a part of -128 that it negates gives 127 at the output without a clip.
+
+Each band has its own clip bit in ``STATUS`` (interface document, register map). Every clipped symbol that the band
+transfers, that is, one that leaves with ``b*_valid`` high, sets the bit at the first rising edge of ``clk`` after the
+cycle in which the symbol is at the port. A ``STATUS`` access is performed in one ``clk`` cycle of the register port and
+sees the bits as they stand at the start of that cycle. The interface document gives what a read or a clear sees as
+windows at the ports (register port, symbol clip). The bit stays set until the host clears it or ``rst_n`` is asserted.
+
+The clip bits mean something only for symbols computed with the loaded taps and gain. Until then the multiply may use
+undefined or partly written taps, or the old gain, and either can clip. The host therefore clears the bits after the last
+tap write and after every gain write, once the last block that can use an old value has left. For a tap write that block
+has its boundary no later than the enabled cycle of the write's last bank write, since a block whose tap reads start later
+reads only loaded taps. For a gain write it has its boundary no later than the cycle in which the write is performed,
+since the gain takes effect at the next boundary of the multiply (adaptation). Both cycles come before the write's
+``reg_ack`` rises. The block's first symbol leaves 33 enabled cycles after its boundary, the sum of the rows tap read,
+gain and tap multiply (5), inverse FFT (24) and discard, slicer and output register (4) of the table *First new sample of
+a block to its first symbol* (pipeline and latency). Its last symbol leaves 14 enabled cycles later, in the cycle of the
+last error (``B(j) + 47`` in the table *Decision to applied tap update*). A flag from an old tap or gain is therefore set by the end of the 47th enabled cycle after the
+write, and a clear whose ``reg_req`` rises at least 48 enabled cycles after the write's ``reg_ack`` rose removes every such
+flag.
+
+The host cannot see enabled cycles, so it times the wait in one of two ways:
+
+* While a band is frozen, with 16 performed ``TAP`` reads of that band after the write. A performed tap read spans at
+  least three enabled cycles, since its sequencer moves from issue through two waits to capture only in enabled cycles.
+* With 8 ``reg_clk`` cycles (40 ns, 56 ``clk`` cycles) from the write's ``reg_ack`` to the clear's ``reg_req``. This holds
+  only while at least 48 of those 56 cycles are enabled, as at the normal ``adc_valid`` rate with about one low cycle in
+  64, and never while the FIFO has stopped.
+
+Release 1.0 has no clip flags (interface document, register map).
+
 Adaptation
 ----------
 
@@ -572,9 +605,67 @@ planned 85,000. The transforms dominate: the forward FFT, the three kept-sample 
      - 95,495
      - 19,382
 
+Release 1.1 adds 30 registers to these counts, all in the ``clk`` domain: nine in each band (the clip flags of the eight
+symbol slots and of the output register) and three in ``u_regport`` (the clip bits of ``STATUS``), 19,412 in all. The
+cell counts are those of release 1.0.
+
 RTL freeze
 ----------
 
 The RTL was frozen with this synthesis, after the last changes that the first layouts and reviews called for: the band's
 inverse FFT that computes only the kept samples, macro wrappers that store only the bits in use, and the register port's
 handling of a withdrawn tap access. Later RTL changes need a reason from a report, a review or a failing test.
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the symbol clip flags (band processing) and mends the ``STATUS`` clear that release 1.0 lost while a
+withdrawn tap access was finishing (interface document, meeting requests). The release-1.0 sources in ``rtl/``, ``tb/``,
+``model/`` and ``tests/`` stay as frozen, and ``make`` still builds and signs off release 1.0. Release 1.1's sources are
+those with the patch ``eco/moira_fde_eco1.patch`` applied, in a copy that ``make ECO=eco1`` writes under its own build
+folder. Its layout is a functional ECO on release 1.0's routed database: no placement or routing of the whole design runs
+again.
+
+.. list-table:: Steps of the ECO (``make ECO=eco1 final``)
+   :header-rows: 1
+
+   * - Step
+     - What it does
+   * - Reference netlist
+     - the patched RTL through the unchanged synthesis script
+   * - RTL comparison
+     - the two RTL versions elaborated flat, every signal of one name paired and proved equal from its fan-in;
+       ``read_result_q`` bits 3 to 5 and 8 and ``refused_q`` bits 0 to 2 stay unproven
+   * - Cones
+     - the 30 registers that release 1.0 lacks, the seven unproven ones and any that reads a new one; their fan-in cones
+       in the reference netlist up to registers, macros and ports, through buffers: 200 cells
+   * - Edit
+     - fill out of the rows; cone cells and new registers (as scan flops) created; the changed registers' data inputs
+       rewired; logic of the release left without load removed
+   * - Place
+     - each new cell at the mean place of the cells that it connects to, then legalized with every cell of the release
+       locked
+   * - Clocks
+     - each new flop on the nearest leaf of its own clock gate's tree, the gate found by its instance name in the reference
+       netlist; the three ``STATUS`` flags on the nearest leaf of the ungated ``clk`` tree
+   * - Scan
+     - each new flop, in name order, after the nearest flop of the currently shortest chains, never behind chain 4's lockup
+       latch
+   * - Repair and route
+     - the new logic sized and buffered on placement estimates with the release's cells and nets held; the touched nets
+       routed; every endpoint timed at SS, TT and FF on the extraction; hold buffers where it fails; the new nets routed
+       again
+   * - Fill and checks
+     - the fill put back under its own name wherever no new cell stands, the gaps filled anew; the stage fails on an
+       illegal placement, a moved or resized cell of the release, a router violation, an unrouted net or a negative slack
+
+The frozen figures of the sign-off configuration (``[frozen]`` of release 1.1) have bounds that follow from the change:
+
+* ``cells_moved`` 0: the stage locks every cell of the release, and puts back any that a repair shifts.
+* ``cells_added`` at most 460: 30 registers and 200 cone cells, and at most one repeater or hold buffer for each. The three
+  set paths run about 250 um from the bands to the register port, and the new scan links and registers need hold
+  buffers, so some buffering is certain; one buffer a cell is the bound.
+* ``cells_removed`` at most 100: the logic that only the seven changed registers read, at most their cones in the
+  reference netlist (81 cells) and a fifth more for the release's repair buffers on them.
+* ``nets_rerouted`` at most 900: the stage routes only the nets that it touches, 655 in its first run, and the router
+  moves some neighbours with them (152 in that run). The bound is that run's count with a tenth more.
