@@ -39,10 +39,13 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 	$(call layout,route,$(FLOW_BLOCK)/route.tcl) || { tail -30 $(@D)/route.log; exit 1; }
 	@cat $(@D)/timing_summary.rpt $(@D)/route.time
 
+# the final stage of release 1.0; an ECO configuration brings its own
+ifeq ($(ECO),)
 $(FINAL_DB): $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(@D)
 	$(call layout,final,$(FLOW_BLOCK)/eco.tcl) || { tail -30 $(@D)/final.log; exit 1; }
 	@cat $(@D)/final.time
+endif
 
 # early static drop, fed at the bump sites
 $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha
@@ -50,8 +53,10 @@ $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha
 	$(call layout,ir,scripts/ir_estimate.tcl) || { tail -30 $(@D)/ir.log; exit 1; }
 	@cat $@
 
-# project checks on the placed design
-check-floorplan: $(PLACE_DB)
+# project checks on the placed design, or on CHECK_DB
+CHECK_DB ?= $(PLACE_DB)
+export CHECK_DB
+check-floorplan: $(CHECK_DB)
 	@mkdir -p $(BUILD)/checks
 	@$(LAYPNR) -threads $(THREADS) -no_splash -no_init -exit -log $(BUILD)/checks/floorplan.log scripts/check_floorplan.tcl > /dev/null || { tail -40 $(BUILD)/checks/floorplan.log; exit 1; }
 	@cat $(BUILD)/checks/floorplan.rpt
