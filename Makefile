@@ -129,6 +129,7 @@ $(IR_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) scripts/ir_estimate.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
 include tools/tools.mk
+include tools/checks.mk
 include tools/equiv.mk
 include tools/targets.mk
 include tools/handoff.mk
@@ -173,10 +174,10 @@ $(HANDOFF_MODEL): $(HANDOFF_DIR)/%: %
 	@mkdir -p $(@D)
 	cp $< $@
 
-# each SDC is read back in OpenROAD on the routed netlist, and any message fails it
+# each SDC is read back in the layout tool on the routed netlist, and any message fails it
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/% $(HANDOFF_DIR)/$(DESIGN).v scripts/sdc_readback.tcl
 	READBACK_SDC=$< READBACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v READBACK_CORNER=$(lastword $(subst _, ,$(basename $*))) \
-	  openroad -threads 1 -no_splash -exit scripts/sdc_readback.tcl > $(VIEWS_DIR)/readback_$(basename $*).log 2>&1 \
+	  $(SDC_READBACK) scripts/sdc_readback.tcl > $(VIEWS_DIR)/readback_$(basename $*).log 2>&1 \
 	  || { tail -5 $(VIEWS_DIR)/readback_$(basename $*).log; exit 1; }
 	@if sed -n '/^readback start/,/^readback end/p' $(VIEWS_DIR)/readback_$(basename $*).log | grep -E 'WARNING|ERROR|Error'; then \
 	  echo "$<: messages while reading back"; exit 1; fi
@@ -204,10 +205,9 @@ SIGNOFF_FLAGS ?=
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	for check in reset-x equiv check-targets handoff check-views; do \
+	for check in reset-x equiv check-targets handoff check-views scan-shift; do \
 	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
 	done; \
-	sh tests/scan/run.sh || status=1; \
 	exit $$status
 
 # power of the signed-off layout at the slow and fast corners, with the same workload
@@ -229,6 +229,16 @@ ci-flow: check-floorplan check-route
 # four-state simulation of the control outputs after each reset
 reset-x:
 	tests/reset/run.sh
+
+# unit benches and the scan shift of the routed netlist in the simulator
+# UNIT_OPTIONS=--corrupt runs a bench on its bad input, which must fail.
+.PHONY: unit-fft unit-frontend unit-band unit-lanes scan-shift
+unit-fft:
+	$(MAKE) -f tests/unit/fft/Makefile test
+unit-frontend unit-band unit-lanes:
+	sh tests/unit/$(@:unit-%=%)/run.sh $(UNIT_OPTIONS)
+scan-shift:
+	sh tests/scan/run.sh
 
 # every CI step, as the README gives it
 ci:

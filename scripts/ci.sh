@@ -21,10 +21,10 @@ step() {
 
 function_checks() {
   step model python3 -m pytest tests/model -q
-  step unit-fft make -f tests/unit/fft/Makefile test
-  step unit-frontend sh tests/unit/frontend/run.sh
-  step unit-band sh tests/unit/band/run.sh
-  step unit-lanes sh tests/unit/lanes/run.sh
+  step unit-fft make unit-fft
+  step unit-frontend make unit-frontend
+  step unit-band make unit-band
+  step unit-lanes make unit-lanes
   step reset-x make reset-x
   step signoff-function signoff run signoff/moira_fde.toml -j 4 \
     --only lock,design,bench,coverage,mutants --out build/signoff/moira_fde.function
@@ -36,7 +36,7 @@ layout_checks() {
   step final make final THREADS="$threads"
   step targets make check-targets
   step views sh -c 'make -j3 VIEW_THREADS=2 handoff && make check-views'
-  step scan-shift sh tests/scan/run.sh
+  step scan-shift make scan-shift
   step equivalence make equiv
 }
 

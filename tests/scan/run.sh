@@ -1,5 +1,6 @@
 #!/bin/sh
-# Scan shift through every chain of the routed netlist, in Verilator with the kit's cell models.
+# Scan shift through every chain of the routed netlist, in the simulator with the kit's cell models.
+# VERILATE is the simulator's build command, which takes Verilator's options.
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
@@ -14,6 +15,7 @@ fail() {
   exit 1
 }
 
+[ -n "${VERILATE:-}" ] || fail "VERILATE is not set, so the bench was not built"
 [ -f "$netlist" ] || fail "no netlist at $netlist"
 mkdir -p "$build/cells"
 
@@ -40,7 +42,7 @@ done
 
 start=$(date +%s)
 # shellcheck disable=SC2086
-verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
+$VERILATE --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --x-initial unique --x-assign unique --top-module scan_shift_tb -Mdir "$build/obj" -o scan_shift \
   -I"$build" "$repo/tb/macros/fakeregfile_64x64.sv" "$repo/tb/macros/fakeregfile_128x64.sv" \
   $models "$build/moira_fde.v" "$here/scan_shift_tb.sv" > "$build/build.log" 2>&1 \

@@ -1,9 +1,8 @@
-# FFT unit benches: make -C tests/unit/fft (from the repository root: make -f tests/unit/fft/Makefile)
+# FFT unit benches: make unit-fft from the repository root, which sets VERILATE
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../../..)
 HERE := $(ROOT)/tests/unit/fft
 OUT ?= $(ROOT)/build/unit/fft
-VERILATOR ?= verilator
 PYTHON ?= python3
 
 SOURCES := $(HERE)/fft_tb.sv $(ROOT)/rtl/mf_fft64.sv $(ROOT)/rtl/mf_fft32.sv \
@@ -36,8 +35,9 @@ $(OUT)/%/vectors/expected.hex: $(HERE)/gen_vectors.py $(ROOT)/rtl/mf_fft_twiddle
 	$(PYTHON) $(HERE)/gen_vectors.py --points $(points_$*) --inverse $(inverse_$*) --out $(@D)
 
 $(OUT)/%/obj/fft_tb: $(SOURCES)
+	@test -n "$(VERILATE)" || { echo 'VERILATE is not set, so the fft bench was not built'; exit 1; }
 	@mkdir -p $(@D)
-	$(VERILATOR) --binary --timing -j 2 -Wno-fatal --top-module fft_tb \
+	$(VERILATE) --binary --timing -j 2 -Wno-fatal --top-module fft_tb \
 		-GPOINTS=$(points_$*) -GINVERSE=$(inverse_$*) -GKEPT=$(or $(kept_$*),0) --Mdir $(@D) -o fft_tb $(SOURCES) > $(OUT)/$*.build.log 2>&1 \
 		|| { tail -20 $(OUT)/$*.build.log; exit 1; }
 
@@ -59,8 +59,9 @@ $(CORRUPT_RUN): $(OUT)/kept32/obj/fft_tb $(OUT)/kept32/corrupt/expected.hex
 	@grep -h BENCH $@ || tail -3 $@
 
 lint:
+	@test -n "$(VERILATE)" || { echo 'VERILATE is not set, so the fft lint did not run'; exit 1; }
 	for top in mf_fft64 'mf_fft32 -GINVERSE=0' 'mf_fft32 -GINVERSE=1' mf_fft32_kept; do \
-		$(VERILATOR) --lint-only -Wall --top-module $$top $(filter-out $(HERE)/fft_tb.sv,$(SOURCES)) || exit 1; \
+		$(VERILATE) --lint-only -Wall --top-module $$top $(filter-out $(HERE)/fft_tb.sv,$(SOURCES)) || exit 1; \
 	done
 	@echo 'fft lint: PASS'
 

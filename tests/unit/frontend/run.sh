@@ -1,5 +1,5 @@
 #!/bin/sh
-# usage: run.sh [--corrupt]   (BUILD_DIR sets the build folder)
+# usage: run.sh [--corrupt]   (BUILD_DIR sets the build folder, VERILATE the simulator's build command)
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
@@ -11,6 +11,11 @@ for option in "$@"; do
     *) echo "unknown option $option"; exit 2 ;;
   esac
 done
+if [ -z "${VERILATE:-}" ]; then
+  echo "VERILATE is not set, so the frontend bench did not run"
+  echo "frontend bench: FAIL"
+  exit 1
+fi
 mkdir -p "$build"
 
 # vectors: transform input from the ADC words, and a set with extreme spectra for the stand-in
@@ -25,7 +30,7 @@ rtl="$repo/rtl/mf_input.sv $repo/rtl/mf_reorder.sv $repo/rtl/mf_split.sv $repo/r
 build_bench() {
   name=$1
   shift
-  if ! verilator --binary --timing --assert -j 2 -Wno-fatal --top-module tb_frontend \
+  if ! $VERILATE --binary --timing --assert -j 2 -Wno-fatal --top-module tb_frontend \
       --Mdir "$build/$name" -o tb_frontend "$here/tb_frontend.sv" "$@" $rtl \
       > "$build/$name.log" 2>&1; then
     cat "$build/$name.log"
