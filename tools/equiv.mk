@@ -15,6 +15,8 @@ EQUIV_WALL_S ?= 900
 EQUIV_LIBS ?= $(SLOW_LIBS) $(MACRO_LIBS)
 EQUIV_REF_LIBS ?= $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 EQUIV_SCAN_OUTPUT ?= scan_out
+# an ECO's netlist is mostly the released synthesis, so the released stages guide it too
+EQUIV_RELEASE_STAGES ?=
 comma := ,
 
 # The checker refuses a path through a symbolic link (build/ is one), so the
@@ -25,6 +27,7 @@ EQUIV_STAGES := $(EQUIV_DIR)/synth/stages
 EQUIV_REF := $(EQUIV_DIR)/ref/$(DESIGN)_ref.v
 EQUIV_CANDIDATE := $(EQUIV_DIR)/netlist/$(DESIGN).v
 EQUIV_JOB := $(EQUIV_DIR)/job.yaml
+EQUIV_HINTS := $(if $(EQUIV_RELEASE_STAGES),release/stages) synth/stages
 
 .PHONY: equiv equiv-stages equiv-ref equiv-netlist equiv-job
 
@@ -43,6 +46,12 @@ $(EQUIV_STAGES)/hints.lec: $(NETLIST) tools/synth.tcl tools/equiv/stages.tcl
 	SYNTH_DIR=$(EQUIV_DIR)/synth EQUIV_STAGES_DIR=$(EQUIV_STAGES) THREADS=$(EQUIV_THREADS) \
 	  $(GATESYN) tools/equiv/stages.tcl > $(EQUIV_DIR)/synth/synth.log 2>&1 || { tail -30 $(EQUIV_DIR)/synth/synth.log; exit 1; }
 	@cmp -s $(EQUIV_DIR)/synth/$(DESIGN).v $(NETLIST) || echo "warning: the stages come from a netlist other than $(NETLIST)"
+
+# the released synthesis's stages, copied since the checker refuses a path through a link
+$(EQUIV_DIR)/release/stages/hints.lec: $(EQUIV_RELEASE_STAGES)/hints.lec
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	cp $(EQUIV_RELEASE_STAGES)/* $(@D)/
 
 # reference without the scan outputs, which the RTL ties low
 $(EQUIV_REF): $(RTL_FILES) tools/equiv.mk
@@ -73,7 +82,7 @@ $(EQUIV_JOB): tools/equiv.mk
 	  echo "clock: ['clk', 'reg_clk']"; \
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "hints: ['synth/stages']"; \
+	  echo "hints: [$(subst $() ,$(comma) ,$(foreach hint,$(EQUIV_HINTS),'$(hint)'))]"; \
 	  echo "threads: $(EQUIV_THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
@@ -84,7 +93,8 @@ $(EQUIV_JOB): tools/equiv.mk
 # the check itself
 # Only exit 0 is a pass: 1 is a difference, with its waves in
 # difference.vcd, and 2 is no answer within the budget.
-equiv: $(EQUIV_STAGES)/hints.lec $(EQUIV_REF) $(EQUIV_CANDIDATE) $(EQUIV_JOB)
+equiv: $(EQUIV_STAGES)/hints.lec $(if $(EQUIV_RELEASE_STAGES),$(EQUIV_DIR)/release/stages/hints.lec) $(EQUIV_REF) \
+  $(EQUIV_CANDIDATE) $(EQUIV_JOB)
 	@rm -f $(EQUIV_DIR)/difference.vcd $(EQUIV_DIR)/report.json
 	cd $(EQUIV_DIR) && /usr/bin/time -f '%e s elapsed, %M kB peak' -o eqcheck.time \
 	  $(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
