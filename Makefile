@@ -1,8 +1,33 @@
 DESIGN ?= moira_fde
 THREADS ?= 8
 
+# Release 1.1 is a functional ECO on release 1.0's routed database, in a
+# build folder of its own: ECO=eco1 selects it. Without ECO, make builds and
+# signs off release 1.0.
+ECO ?=
+RELEASE_BUILD := build/$(DESIGN)
+RELEASE_DB := $(RELEASE_BUILD)/final/$(DESIGN).odb
+ifeq ($(ECO),eco1)
+RELEASE := 1.1
+BUILD := build/$(DESIGN)_eco1
+ECO_SRC := $(BUILD)/src
+RTL_DIR := $(ECO_SRC)/rtl
+# the project's checks on the ECO layout: the patched reset simulation, and
+# the floorplan check against release 1.0's starting outline
+RESET_X_LIST = $(ECO_SRC)/tests/reset/reset_x.f
+CHECK_DB = $(FINAL_DB)
+CHECK_OUTLINE = $(RELEASE_BUILD)/floorplan/outline.rpt
+export RESET_X_LIST CHECK_OUTLINE
+EQUIV_RELEASE_STAGES = $(shell realpath -m $(RELEASE_BUILD))/equiv/synth/stages
+else ifeq ($(ECO),)
+RELEASE := 1.0
+else
+$(error ECO is eco1 or empty)
+endif
+export RELEASE
+
 RTL_DIR ?= rtl
-RTL_FILES ?= $(sort $(wildcard $(RTL_DIR)/*.sv))
+RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC_FUNC ?= constraints/$(DESIGN)_func.sdc
 SDC_SHIFT ?= constraints/$(DESIGN)_shift.sdc
 SDC_FLOW ?= flow/$(DESIGN)/flow.sdc
@@ -74,8 +99,9 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_supply.v $(VIEW_MODEL
 export VIEWS_SDC FINAL_SPEF
 
 # sign-off
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
-SIGNOFF_DIR := build/signoff/$(DESIGN)
+SIGNOFF_NAME := $(DESIGN)$(if $(ECO),_$(ECO))
+SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
+SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
 EARLY_DIR := build/signoff/$(DESIGN).early
 SIGNOFF_CORES ?= 8
 
@@ -110,6 +136,7 @@ endef
 $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
 
+ifeq ($(ECO),)
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/power.tcl $(FLOW_BLOCK)/scan.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
@@ -124,6 +151,7 @@ $(ROUTE_DIR)/inputs.sha: $(CLOCK_DB) FORCE
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/eco.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+endif
 
 $(IR_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) scripts/ir_estimate.tcl tools/tools.mk,$(DESIGN) $(THREADS))
@@ -133,6 +161,66 @@ include tools/checks.mk
 include tools/equiv.mk
 include tools/targets.mk
 include tools/handoff.mk
+
+# release 1.1: the patched copy of the sources, the registers that the change
+# touches, their cones in the reference netlist, and the ECO stage
+ifeq ($(ECO),eco1)
+ECO_PATCH := eco/$(DESIGN)_eco1.patch
+RELEASE_SOURCES = $(shell git ls-files rtl tb model tests) design.json
+ECO_DIFF := $(BUILD)/diff/unproven.txt
+ECO_CONES := $(BUILD)/cones/cones.tcl
+export ECO_SRC
+
+$(BUILD)/src.sha: FORCE
+	$(call stamp,$(ECO_PATCH) $(RELEASE_SOURCES) scripts/eco_design.py,$(DESIGN))
+
+$(ECO_SRC)/applied: $(BUILD)/src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	@tar cf - $(RELEASE_SOURCES) | tar xf - -C $(ECO_SRC)
+	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(BUILD)/design.json
+	touch $@
+
+$(SYNTH_DIR)/inputs.sha: $(ECO_SRC)/applied
+
+# the released netlist and database, from release 1.0's own build
+.PHONY: release-synth release-final eco-source
+release-synth:
+	$(MAKE) ECO= synth
+release-final:
+	$(MAKE) ECO= final
+$(RELEASE_BUILD)/synth/$(DESIGN).v: release-synth ;
+$(RELEASE_DB): release-final ;
+.PHONY: release-equiv-stages
+release-equiv-stages:
+	$(MAKE) ECO= equiv-stages
+$(EQUIV_RELEASE_STAGES)/hints.lec: release-equiv-stages ;
+eco-source: $(ECO_SRC)/applied
+
+$(BUILD)/diff/inputs.sha: $(ECO_SRC)/applied FORCE
+	$(call stamp,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) scripts/eco_rtl_diff.tcl $(MACRO_LIBS),$(DESIGN))
+
+$(ECO_DIFF): $(BUILD)/diff/inputs.sha
+	@mkdir -p $(@D)
+	DIFF_OLD_RTL="$(sort $(wildcard rtl/*.sv))" DIFF_NEW_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
+	  DIFF_BLACK_BOXES="$(MACRO_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib" DIFF_REPORT=$@.new \
+	  yosys -q -l $(@D)/diff.log -c scripts/eco_rtl_diff.tcl > /dev/null || { tail -20 $(@D)/diff.log; exit 1; }
+	mv $@.new $@
+	@grep -E 'unproven|proven and' $@
+
+$(ECO_CONES): $(NETLIST) $(ECO_DIFF) $(RELEASE_BUILD)/synth/$(DESIGN).v scripts/eco_cones.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --reference $(NETLIST) --released $(RELEASE_BUILD)/synth/$(DESIGN).v \
+	  --unproven $(ECO_DIFF) --lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $@ --summary $(@D)/cones.txt
+	@head -4 $(@D)/cones.txt
+
+$(FINAL_DIR)/inputs.sha: $(ECO_CONES) $(RELEASE_DB) FORCE
+	$(call stamp,$(ECO_CONES) $(RELEASE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/eco1.tcl tools/eco.mk,$(DESIGN) $(THREADS))
+
+include tools/eco.mk
+
+endif
 
 # GDS of the final layout, the cells' own layouts merged in
 # The register files ship no layout, so their cells stay empty.
@@ -156,7 +244,13 @@ HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
 HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/,$(wildcard model/mfmodel/*.py))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef README.txt) \
   $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MODEL)
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+# make handoff builds release 1.1's folder, make handoff-1.0 release 1.0's
+.PHONY: handoff-folder handoff-1.0
+handoff:
+	$(MAKE) ECO=eco1 handoff-folder
+handoff-1.0:
+	$(MAKE) ECO= handoff-folder
+handoff-folder: $(HANDOFF_DIR)/MANIFEST.txt
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -184,10 +278,11 @@ $(HANDOFF_SDC): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/% $(HANDOFF_DIR)/$(DESIGN).v scri
 	cp $< $@
 
 $(HANDOFF_DIR)/README.txt: $(addprefix $(HANDOFF_DIR)/,$(notdir $(filter %_arrival.txt,$(VIEW_MODELS)))) scripts/handoff_readme.py
-	python3 scripts/handoff_readme.py --folder $(HANDOFF_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) > $@
+	python3 scripts/handoff_readme.py --folder $(HANDOFF_DIR) --design $(DESIGN) --corners $(VIEW_CORNERS) --release $(RELEASE) > $@
 
 $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --database $(FINAL_DB) $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%) > $@.new
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF_DIR) --database $(FINAL_DB) --release $(RELEASE) \
+	  $(HANDOFF_FILES:$(HANDOFF_DIR)/%=%) > $@.new
 	mv $@.new $@
 
 # the hand-off folder as it stands, against the floorplan and the port budgets of the limits
@@ -198,15 +293,24 @@ check-views:
 	  $(foreach lib,$(call cell_libs,RVT,FF),fast=$(lib))
 
 # sign-off on the final layout, and its early checks on the placed one
-# The project's own checks run after the command whatever its verdict, and
-# the target fails if any of them fails. SIGNOFF_FLAGS=--record renews the
-# recorded figures.
+# make signoff signs off both releases, each with every project check;
+# signoff-one does the configuration that ECO selects. The project's own
+# checks run after the command whatever its verdict, and the target fails if
+# any of them fails. SIGNOFF_FLAGS=--record renews the recorded figures.
 SIGNOFF_FLAGS ?=
-signoff: final
+SIGNOFF_CHECKS := reset-x equiv check-targets handoff-folder check-views scan-shift $(if $(ECO),check-floorplan)
+.PHONY: signoff-one
+signoff:
+	@status=0; \
+	$(MAKE) ECO= signoff-one || status=1; \
+	$(MAKE) ECO=eco1 signoff-one || status=1; \
+	exit $$status
+
+signoff-one: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	for check in reset-x equiv check-targets handoff check-views scan-shift; do \
-	  $(MAKE) $$check || { echo "FAIL $$check"; status=1; }; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check || { echo "FAIL $$check (release $(RELEASE))"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -228,7 +332,7 @@ ci-flow: check-floorplan check-route
 
 # four-state simulation of the control outputs after each reset
 reset-x:
-	tests/reset/run.sh
+	BUILD_DIR=$(BUILD)/reset_x tests/reset/run.sh
 
 # unit benches and the scan shift of the routed netlist in the simulator
 # UNIT_OPTIONS=--corrupt runs a bench on its bad input, which must fail.
@@ -237,8 +341,8 @@ unit-fft:
 	$(MAKE) -f tests/unit/fft/Makefile test
 unit-frontend unit-band unit-lanes:
 	sh tests/unit/$(@:unit-%=%)/run.sh $(UNIT_OPTIONS)
-scan-shift:
-	sh tests/scan/run.sh
+scan-shift: $(FINAL_DB)
+	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_BUILD=$(BUILD)/scan_shift sh tests/scan/run.sh
 
 # every CI step, as the README gives it
 ci:
@@ -248,6 +352,18 @@ ci:
 $(PICTURE): $(PLACE_DEF) scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash -no_init scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
+
+# picture of release 1.1's layout with the cells that the ECO added
+ECO_PICTURE ?= doc/images/$(DESIGN)_eco1_added.png
+.PHONY: picture-eco
+picture-eco:
+	$(MAKE) ECO=eco1 $(ECO_PICTURE)
+ifeq ($(ECO),eco1)
+$(ECO_PICTURE): $(FINAL_DB) scripts/picture_routed.py
+	@mkdir -p $(@D)
+	klayout -zz -r scripts/picture_routed.py -rd def=$(FINAL_DEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@ \
+	  -rd added=$(FINAL_DIR)/eco_cells.txt
+endif
 
 # picture of the final layout, cells coloured by unit
 $(ROUTED_PICTURE): $(FINAL_DB) scripts/picture_routed.py

@@ -1,7 +1,8 @@
 # floorplan and scan targets on the placed design
 source $::env(FLOW_BLOCK)/setup.tcl
 flow_read_libraries slow
-read_db $::env(PLACE_DB)
+set check_db [flow_env CHECK_DB $::env(PLACE_DB)]
+read_db $check_db
 
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -33,7 +34,7 @@ verdict outline [expr {$as_frozen && $height >= $::flow::min_core_height - 0.01 
 
 # Against the frozen core the start may fall as the RTL changes, never rise
 # past the setting by more than a point.
-set start_file [file join [file dirname [file dirname $::env(PLACE_DB)]] floorplan outline.rpt]
+set start_file [flow_env CHECK_OUTLINE [file join [file dirname [file dirname $::env(PLACE_DB)]] floorplan outline.rpt]]
 set start 0.0
 if {[file exists $start_file]} {
   set handle [open $start_file]
@@ -350,7 +351,7 @@ foreach net [$block getNets] {
 set grid_layers [lsort [dict keys $grid_layers]]
 verdict grid_layers [expr {"M8" in $grid_layers && "M9" in $grid_layers && "M5" in $grid_layers}] "supply straps on $grid_layers"
 
-set report_dir [file join [file dirname [file dirname $::env(PLACE_DB)]] checks]
+set report_dir [flow_env CHECK_REPORT_DIR [file join [file dirname [file dirname $::env(PLACE_DB)]] checks]]
 file mkdir $report_dir
 set report [open $report_dir/floorplan.rpt w]
 puts $report [join $lines \n]

@@ -1,6 +1,7 @@
 #!/bin/sh
-# Every CI step runs, in two groups side by side: the function checks and the
-# layout flow. The run fails when any step fails.
+# Every CI step runs, in three groups side by side: the function checks of
+# each release and the layout flow with release 1.1's ECO. The run fails when
+# any step fails.
 set -u
 cd "$(dirname "$0")/.."
 logs=build/ci
@@ -30,17 +31,36 @@ function_checks() {
     --only lock,design,bench,coverage,mutants --out build/signoff/moira_fde.function
 }
 
+# release 1.1: the patched copy, its model tests, reset simulation and
+# function sign-off, and the registers that the change touches
+eco_function_checks() {
+  step eco-source make ECO=eco1 eco-source
+  step eco-model python3 -m pytest build/moira_fde_eco1/src/tests/model -q
+  step eco-reset-x make ECO=eco1 reset-x
+  step eco-synth make ECO=eco1 synth THREADS="$threads"
+  step eco-diff make ECO=eco1 build/moira_fde_eco1/diff/unproven.txt
+  touch "$logs/eco-ready"
+  step eco-signoff-function signoff run signoff/moira_fde_eco1.toml -j 4 \
+    --only lock,design,bench,coverage,mutants --out build/signoff/moira_fde_eco1.function
+}
+
 layout_checks() {
   step flow make ci-flow THREADS="$threads"
   step early make early
   step final make final THREADS="$threads"
+  # the patched copy and its reference netlist come from the group above
+  while [ ! -f "$logs/eco-ready" ]; do sleep 5; done
+  step eco make ECO=eco1 final THREADS="$threads"
+  step eco-checks make ECO=eco1 check-route check-floorplan scan-shift
+  step eco-equivalence make ECO=eco1 equiv
   step targets make check-targets
-  step views sh -c 'make -j3 VIEW_THREADS=2 handoff && make check-views'
+  step views sh -c 'make -j3 VIEW_THREADS=2 handoff-1.0 && make check-views'
   step scan-shift make scan-shift
   step equivalence make equiv
 }
 
 function_checks &
+eco_function_checks &
 layout_checks &
 wait
 

@@ -24,6 +24,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--folder", required=True)
     parser.add_argument("--database", required=True, help="the final database the views were written from")
+    parser.add_argument("--release", required=True, help="the release that the folder hands off")
     parser.add_argument("files", nargs="+", help="the folder's files, relative to it")
     arguments = parser.parse_args()
 
@@ -39,6 +40,7 @@ def main():
 
     commit = git("rev-parse", "HEAD").strip()
     changes = [line[3:] for line in git("status", "--porcelain").splitlines()]
+    print(f"release {arguments.release} of moira_fde")
     print(f"commit {commit}")
     if changes:
         print(f"work tree not clean: {len(changes)} changed or new files ({', '.join(changes)})")

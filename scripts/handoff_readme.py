@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--folder", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--release", required=True)
     arguments = parser.parse_args()
 
     arrivals = {}
@@ -79,7 +80,7 @@ def main():
         arrivals[corner] = {row.group(1): float(row.group(2)) for row in rows}
     clocks = sorted({clock for times in arrivals.values() for clock in times})
 
-    print(f"{arguments.design} hand-off views")
+    print(f"{arguments.design} hand-off views, release {arguments.release}")
     print()
     print(f"{arguments.design} is one lane of the Moira-FDE frequency-domain multiband CAP receive equalizer, a flat")
     print("hard block on ASAP7 with a 709 ps main clock (clk) and a 5 ns register port clock (reg_clk).")
