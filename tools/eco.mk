@@ -1,5 +1,15 @@
-# the ECO stage of release 1.1 on release 1.0's final database
+# release 1.1's reference netlist and ECO stage
 # Makefile includes this file in the ECO configuration, after tools.mk.
+
+# how the released synthesis built each operator, from a second run of it
+# that must give the released netlist byte for byte
+$(RELEASE_CHOICES): $(RELEASE_BUILD)/synth/$(DESIGN).v tools/eco_choices.tcl tools/synth.tcl
+	@mkdir -p $(@D)
+	SYNTH_DIR=$(@D) RTL_FILES="$(sort $(wildcard rtl/*.sv))" $(GATESYN) tools/eco_choices.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cmp -s $(@D)/$(DESIGN).v $(RELEASE_BUILD)/synth/$(DESIGN).v \
+	  || { echo "the second run of the released synthesis gave another netlist"; rm -f $@; exit 1; }
+	@wc -l < $@
 
 $(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(FINAL_SPEF) &: $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(@D)

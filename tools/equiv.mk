@@ -40,10 +40,10 @@ equiv-job: $(EQUIV_JOB)
 # The flow's synthesis is run again with the stages kept. They only guide
 # the search, so a netlist that differs from the flow's is reported and the
 # check still runs.
-$(EQUIV_STAGES)/hints.lec: $(NETLIST) tools/synth.tcl tools/equiv/stages.tcl
+$(EQUIV_STAGES)/hints.lec: $(NETLIST) tools/synth.tcl $(SYNTH_SCRIPT) tools/equiv/stages.tcl
 	@rm -rf $(EQUIV_STAGES)
 	@mkdir -p $(EQUIV_STAGES)
-	SYNTH_DIR=$(EQUIV_DIR)/synth EQUIV_STAGES_DIR=$(EQUIV_STAGES) THREADS=$(EQUIV_THREADS) \
+	SYNTH_DIR=$(EQUIV_DIR)/synth EQUIV_STAGES_DIR=$(EQUIV_STAGES) THREADS=$(EQUIV_THREADS) EQUIV_SYNTH_SCRIPT=$(SYNTH_SCRIPT) \
 	  $(GATESYN) tools/equiv/stages.tcl > $(EQUIV_DIR)/synth/synth.log 2>&1 || { tail -30 $(EQUIV_DIR)/synth/synth.log; exit 1; }
 	@cmp -s $(EQUIV_DIR)/synth/$(DESIGN).v $(NETLIST) || echo "warning: the stages come from a netlist other than $(NETLIST)"
 

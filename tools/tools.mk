@@ -5,6 +5,7 @@ GATESYN ?= gatesyn
 LAYPNR ?= laypnr
 POPPY ?= poppy
 EQCHECK ?= eqcheck
+SYNTH_SCRIPT ?= tools/synth.tcl
 
 export FLOW_HOOKS := tools/hooks
 
@@ -14,7 +15,7 @@ layout = $(call timed,$(1)) $(LAYPNR) -threads $(THREADS) -no_splash -no_init -e
 # synthesis
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@mkdir -p $(@D)
-	$(call timed,synth) $(GATESYN) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	$(call timed,synth) $(GATESYN) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E 'FLOW-04[0-2]' $(@D)/synth.log | tail -3; cat $(@D)/synth.time
 
 # floorplan, power grid and scan flops

@@ -7,4 +7,4 @@ proc synthesize {args} {
   flow_synthesize {*}$args -stages $::env(EQUIV_STAGES_DIR)
 }
 
-source tools/synth.tcl
+source $::env(EQUIV_SYNTH_SCRIPT)
