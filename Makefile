@@ -19,6 +19,12 @@ CHECK_DB = $(FINAL_DB)
 CHECK_OUTLINE = $(RELEASE_BUILD)/floorplan/outline.rpt
 export RESET_X_LIST CHECK_OUTLINE
 EQUIV_RELEASE_STAGES = $(shell realpath -m $(RELEASE_BUILD))/equiv/synth/stages
+# the reference netlist: the patched RTL through the unchanged synthesis
+# script, its operators built as the release built them
+SYNTH_SCRIPT := tools/eco_synth.tcl
+RELEASE_CHOICES := $(BUILD)/like/choices.txt
+SYNTH_EXTRA_INPUTS := tools/eco_synth.tcl $(RELEASE_CHOICES)
+export SYNTH_LIKE := $(RELEASE_CHOICES)
 else ifeq ($(ECO),)
 RELEASE := 1.0
 else
@@ -134,7 +140,7 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_EXTRA_INPUTS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
 
 ifeq ($(ECO),)
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
@@ -182,7 +188,7 @@ $(ECO_SRC)/applied: $(BUILD)/src.sha
 	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(BUILD)/design.json
 	touch $@
 
-$(SYNTH_DIR)/inputs.sha: $(ECO_SRC)/applied
+$(SYNTH_DIR)/inputs.sha: $(ECO_SRC)/applied $(RELEASE_CHOICES)
 
 # the released netlist and database, from release 1.0's own build
 .PHONY: release-synth release-final eco-source

@@ -270,3 +270,31 @@ In scan shift (``scan_en`` = 1) both clocks come from the tester at 10 ns. Each 
 lengths differ by at most one flop, and ``scan_out`` gives its last flop. The chain that holds the ``reg_clk`` flops passes a
 lockup latch where it enters them. In functional mode ``scan_out`` is driven by the chains' last flops and carries no
 meaning.
+
+.. list-table:: Scan chain lengths in flops
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.0
+     - Release 1.1
+   * - 0
+     - 2,422
+     - 2,426
+   * - 1
+     - 2,423
+     - 2,426
+   * - 2, 3, 5
+     - 2,423
+     - 2,427
+   * - 4 (``clk`` flops, lockup latch, 77 ``reg_clk`` flops)
+     - 2,422 (2,345 and 77)
+     - 2,427 (2,350 and 77)
+   * - 6, 7
+     - 2,423
+     - 2,426
+   * - All
+     - 19,382
+     - 19,412
+
+Release 1.1's 30 new flops each sit after the nearest flop of the chains that were then the shortest, none behind the
+lockup latch, so the chains still differ by at most one flop.

@@ -97,8 +97,8 @@ values where they apply. The run stops after 20 failures and ends with ``$error`
      - ``reg_rdata`` changes only in the ``reg_clk`` cycle in which ``reg_ack`` rises, is 0 there after a write, and is 0 by
        the third ``reg_clk`` edge after ``reg_rst_n`` ends.
    * - registers
-     - ``BAND_CONFIG`` reads back every written field (gain, ``qam64``, step, freeze). ``ID`` is 0x4D460006 or 0x4D460002, and
-       the case must be made for the same lane count.
+     - ``BAND_CONFIG`` reads back every written field (gain, ``qam64``, step, freeze). ``ID`` is 0x4D460006 or 0x4D460002 in release
+       1.0 and 0x4D460106 or 0x4D460102 in release 1.1, and the case must be made for the same lane count.
    * - watchdog
      - The run ends within twice the case's word count plus 80,000 cycles of ``clk``.
 
@@ -306,6 +306,63 @@ gate and a replica reaches that gate's enable, since the wrapper registers the r
 Each band's host-access sequencer is clocked every cycle and its gates open on a host request, so those nine gates are not
 expected to be reached from a replica. A flop on ``clk`` that is neither behind a gate nor on the list of registers clocked
 every cycle, and that holds its value through a multiplexer, would count as a hold multiplexer; the build has none.
+
+Release 1.1
+===========
+
+Release 1.1's bench, model, cases and reset simulation are those of the patched copy (``make ECO=eco1 eco-source``, from
+``eco/moira_fde_eco1.patch``); release 1.0's stay as they were and still pass on the release 1.0 RTL. The bench keeps 12
+runs: every run now expects ``ID`` 0x4D460102 and ``STATUS`` 0 after reset, and the new run ``status`` checks the clip
+flags against the case ``clip`` (band 0 clipped at gain 0x5C0 in 9 valid symbols, bands 1 and 2 never clipped, one band-2
+soft value of exactly -128 that the derotation turns into 127). The bench takes the case folder from ``+cases=``, which
+the sign-off configuration of release 1.1 points at the patched copy.
+
+The run ``status`` compares each ``STATUS`` read with the case as a window at the ports: a read must show every clipped
+symbol that left between the last clear's acknowledge and its own request, and may show only those that left after the
+last clear's request and before its own acknowledge (interface, symbol clip). It covers:
+
+* a clear 49 enabled cycles after the last tap write, then reads during and after traffic;
+* a clear that meets a set: the bench finds the first offset at which a read misses a clipped symbol, then requires a
+  clear at that offset to keep the flag and a clear one edge earlier to remove it, and repeats this after ``rst_n``;
+* a held output flag without ``b*_valid``: with traffic held just past a clipped symbol, a clear must leave 0;
+* band mapping and clear masks, with each band raised to full gain in turn and traffic held;
+* ``reg_rst_n`` alone asserted from one edge before a clear's request to three edges after it, either outcome accepted
+  for the written bits and every other bit unchanged (both outcomes occur);
+* a ``STATUS`` write of 0x3F right after a withdrawn band-1 ``TAP`` read, then a read that must return 0 (review C-1);
+* a ``STATUS`` read in the first ``reg_clk`` cycle after each reset: 0 after both resets and after ``rst_n`` in traffic
+  with all six flags set, unchanged after ``reg_rst_n`` alone.
+
+The patched reset simulation also expects revision 1, loads 96 small taps, clears ``STATUS`` 49 enabled cycles after the
+last tap write and requires two reads of exactly 0.
+
+.. list-table:: Bad inputs of the release 1.1 checks
+   :header-rows: 1
+
+   * - Check
+     - Seen to fail on
+   * - bench, run ``status``
+     - RTL copies in which a clear wins over a set, the clear mask is rotated or absent, the set comes from the held
+       output flag without ``b*_valid``, bands 1 and 2 are swapped or the band mapping rotated, -128 or 127 counts as a
+       clip, only the real or only the imaginary part counts, the slot read is rotated, ``reg_rst_n`` clears the flags,
+       the clip bits clear the refused bits, the revision is 0, the flags have no reset, or ``refused_q`` keeps release
+       1.0's assignment; the release 1.0 RTL fails all 12 runs
+   * - model tests (``test_clip``)
+     - a band-1 flag in one line of ``clip.hex``; a model where a clear wins; a flag where the derotation gives 127; the
+       valid mask left out of the flags
+   * - reset simulation
+     - the release 1.0 RTL (``ID``), the clear removed (``STATUS`` reads unknown bits), the flags without reset
+   * - ECO cones (``scripts/eco_cones.py``)
+     - an RTL comparison report cut before its summary
+   * - ECO stage
+     - its first run, whose repair shifted one cell of the release by one site (``1 cells of the release moved``); the
+       stage now puts such cells back and legalizes the new ones around them
+   * - floorplan check on the ECO database
+     - the routed database's fill counted as placed cells (96.0% utilization); fill is now left out
+
+The 49-cycle wait after tap loading was not shown to be tight: with waits of 0 to 48 cycles the run ``status`` still
+passed, since the loaded taps of the case do not clip. Leaving the clear out does fail. The sign-off command's mutants on
+the patched RTL drew 30 and 20 places as for release 1.0, none in the new logic, with the same two survivors as above; the
+mutants of the flag logic listed in the table stand in for them.
 
 Not covered
 ===========

@@ -47,12 +47,18 @@ verdict start_utilization $start_ok \
   [format "%.1f %% of the core at the floorplan (setting %.0f %%%s)" $start $setting [expr {$frozen ? ", at most one point over" : ""}]]
 
 # placed cells
+# Fill, which a routed database holds, takes no part in the utilization.
 set cell_area 0
 set macros {}
 set taps {}
 set cells {}
+set fill 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|ECO1_FILL)_} [$inst getName]]} {
+    incr fill
+    continue
+  }
   set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   if {[$master isBlock]} {
     lappend macros $inst
@@ -63,7 +69,8 @@ foreach inst [$block getInsts] {
   }
 }
 set placed [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
-verdict placed_utilization [expr {$placed <= 75.0}] [format "%.1f %% of the core after placement (at most 75)" $placed]
+verdict placed_utilization [expr {$placed <= 75.0}] [format "%.1f %% of the core after placement (at most 75)%s" $placed \
+  [expr {$fill ? ", $fill fill cells left out" : ""}]]
 
 # macros: orientation, grid, pin channels
 set m4 [$tech findLayer M4]
