@@ -226,6 +226,15 @@ $(FINAL_DIR)/inputs.sha: $(ECO_CONES) $(RELEASE_DB) FORCE
 
 include tools/eco.mk
 
+# registers that the sign-off equivalence check leaves undecided must keep
+# release 1.0's fan-in cell for cell (signoff/pending)
+.PHONY: eco-same-cones
+eco-same-cones:
+	python3 scripts/eco_same_cones.py --eco $(FINAL_DIR)/$(DESIGN).v --release $(RELEASE_BUILD)/final/$(DESIGN).v \
+	  --registers $(SIGNOFF_DIR)/equiv/points.txt --lef $(CELL_LEFS) $(MACRO_LEFS) > $(FINAL_DIR)/same_cones.rpt \
+	  || { tail -5 $(FINAL_DIR)/same_cones.rpt; exit 1; }
+	@tail -1 $(FINAL_DIR)/same_cones.rpt
+
 endif
 
 # GDS of the final layout, the cells' own layouts merged in
@@ -304,7 +313,7 @@ check-views:
 # checks run after the command whatever its verdict, and the target fails if
 # any of them fails. SIGNOFF_FLAGS=--record renews the recorded figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := reset-x equiv check-targets handoff-folder check-views scan-shift $(if $(ECO),check-floorplan)
+SIGNOFF_CHECKS := reset-x equiv check-targets handoff-folder check-views scan-shift $(if $(ECO),check-floorplan eco-same-cones)
 .PHONY: signoff-one
 signoff:
 	@status=0; \

@@ -662,10 +662,19 @@ again.
 The frozen figures of the sign-off configuration (``[frozen]`` of release 1.1) have bounds that follow from the change:
 
 * ``cells_moved`` 0: the stage locks every cell of the release, and puts back any that a repair shifts.
-* ``cells_added`` at most 460: 30 registers and 200 cone cells, and at most one repeater or hold buffer for each. The three
-  set paths run about 250 um from the bands to the register port, and the new scan links and registers need hold
+* ``cells_added`` at most 476: 30 registers and 208 cone cells, and at most one repeater or hold buffer for each. The
+  three set paths run about 250 um from the bands to the register port, and the new scan links and registers need hold
   buffers, so some buffering is certain; one buffer a cell is the bound.
-* ``cells_removed`` at most 100: the logic that only the seven changed registers read, at most their cones in the
-  reference netlist (81 cells) and a fifth more for the release's repair buffers on them.
-* ``nets_rerouted`` at most 900: the stage routes only the nets that it touches, 655 in its first run, and the router
-  moves some neighbours with them (152 in that run). The bound is that run's count with a tenth more.
+* ``cells_removed`` at most 100: the logic that only the seven changed registers read, at most their cones in release
+  1.0's synthesized netlist (84 cells) and a fifth more for the release's repair buffers on them.
+* ``nets_rerouted`` at most 940: the stage routes only the nets that it touches, 667 in its first run with this reference,
+  and the router moves some neighbours with them (182 in that run, 849 in all). The bound is that run's count with a
+  tenth more.
+
+The reference netlist is the patched RTL through the unchanged synthesis script, with release 1.0's record of how it
+built each operator as a guide (``synthesize -like``). Synthesis otherwise draws the whole netlist anew after any change,
+and the sign-off equivalence check of the ECO netlist, whose unchanged logic is release 1.0's, left 273 registers in
+multipliers undecided against a plain run; with the guide 387 of 392 operators are built as in release 1.0, and 38
+registers of two multipliers in band 2 (``u_weight_low`` ``product_ii_q`` and ``product_ir_q``) stay undecided. Their fan-in
+in the ECO netlist is release 1.0's cell for cell (``make ECO=eco1 eco-same-cones``), which release 1.0's sign-off proved,
+and the RTL comparison shows the change does not reach them.
