@@ -18,7 +18,8 @@ RESET_X_LIST = $(ECO_SRC)/tests/reset/reset_x.f
 CHECK_DB = $(FINAL_DB)
 CHECK_OUTLINE = $(RELEASE_BUILD)/floorplan/outline.rpt
 export RESET_X_LIST CHECK_OUTLINE
-EQUIV_RELEASE_STAGES = $(shell realpath -m $(RELEASE_BUILD))/equiv/synth/stages
+# the equivalence check goes through the reference netlist
+EQUIV_VIA_REFERENCE := 1
 # the reference netlist: the patched RTL through the unchanged synthesis
 # script, its operators built as the release built them
 SYNTH_SCRIPT := tools/eco_synth.tcl
@@ -198,10 +199,7 @@ release-final:
 	$(MAKE) ECO= final
 $(RELEASE_BUILD)/synth/$(DESIGN).v: release-synth ;
 $(RELEASE_DB): release-final ;
-.PHONY: release-equiv-stages
-release-equiv-stages:
-	$(MAKE) ECO= equiv-stages
-$(EQUIV_RELEASE_STAGES)/hints.lec: release-equiv-stages ;
+
 eco-source: $(ECO_SRC)/applied
 
 $(BUILD)/diff/inputs.sha: $(ECO_SRC)/applied FORCE
