@@ -254,7 +254,9 @@ $(VIEWS_SDC): $(SDC_FUNC)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN)_supply.v $(notdir $(VIEW_MODELS)))
 HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
-HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/,$(wildcard model/mfmodel/*.py))
+# the reference model of the release: release 1.1's is the patched copy's, which adds the register model
+HANDOFF_MODEL_FILES := $(notdir $(wildcard model/mfmodel/*.py)) $(if $(ECO),registers.py)
+HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/model/mfmodel/,$(HANDOFF_MODEL_FILES))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef README.txt) \
   $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MODEL)
 # make handoff builds release 1.1's folder, make handoff-1.0 release 1.0's
@@ -277,9 +279,9 @@ $(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_MODEL): $(HANDOFF_DIR)/%: %
+$(HANDOFF_MODEL): $(HANDOFF_DIR)/model/mfmodel/%: $(if $(ECO),$(ECO_SRC)/applied)
 	@mkdir -p $(@D)
-	cp $< $@
+	cp $(if $(ECO),$(ECO_SRC)/)model/mfmodel/$* $@
 
 # each SDC is read back in the layout tool on the routed netlist, and any message fails it
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/% $(HANDOFF_DIR)/$(DESIGN).v scripts/sdc_readback.tcl

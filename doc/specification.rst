@@ -675,6 +675,7 @@ The reference netlist is the patched RTL through the unchanged synthesis script,
 built each operator as a guide (``synthesize -like``). Synthesis otherwise draws the whole netlist anew after any change,
 and the sign-off equivalence check of the ECO netlist, whose unchanged logic is release 1.0's, left 273 registers in
 multipliers undecided against a plain run; with the guide 387 of 392 operators are built as in release 1.0, and 38
-registers of two multipliers in band 2 (``u_weight_low`` ``product_ii_q`` and ``product_ir_q``) stay undecided. Their fan-in
-in the ECO netlist is release 1.0's cell for cell (``make ECO=eco1 eco-same-cones``), which release 1.0's sign-off proved,
-and the RTL comparison shows the change does not reach them.
+registers of two multipliers in band 2 (``u_weight_low`` ``product_ii_q`` and ``product_ir_q``) stay undecided there
+(``signoff/pending``). The equivalence checker proves the ECO netlist in two jobs (``make ECO=eco1 equiv``): the patched
+RTL against the reference netlist, and the reference netlist against the ECO netlist gate for gate, those 38 registers
+included. Their fan-in in the ECO netlist is also release 1.0's cell for cell (``make ECO=eco1 eco-same-cones``).
