@@ -134,10 +134,12 @@ ir: $(IR_DIR)/ir.rpt
 # content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage
 # runs again on new content and never on a new date alone.
+# The new stamp is written under the shell's own number and moved into place,
+# so that two make runs that check one stage at once cannot clash.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stage input changed: $@"; fi
+@new=$@.$$$$.new; { sha256sum $(1); echo '$(2)'; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "stage input changed: $@"; fi
 endef
 
 $(SYNTH_DIR)/inputs.sha: FORCE

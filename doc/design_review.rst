@@ -242,7 +242,8 @@ top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
      - The interface gives a read and a clear as windows at the ports: a clip transferred before ``reg_req`` rises is
        seen or removed, one transferred after ``reg_ack`` rises is not, and either outcome is allowed between (interface,
        symbol clip).
-     - bench ``status`` (reads and clears swept across one clipped symbol, each checked against the windows)
+     - bench ``status`` (reads swept across one clipped symbol find the first offset that misses it; a clear at that
+       offset keeps the flag and one edge earlier removes it; every read is checked against the windows)
    * - C-3
      - The wait after tap loading counted enabled cycles, which firmware cannot see. With the FIFO stopped after tap
        loading, a wait of 1 us ends with old blocks still in flight, which set the flags when traffic resumes. A gain
@@ -253,8 +254,9 @@ top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
        gives two waits that firmware can time: ``TAP`` reads while frozen, or ``reg_clk`` cycles at the normal
        ``adc_valid`` rate (band processing). The bring-up in the integration notes clears the flags after the gain
        writes.
-     - bench ``status`` (enabled cycles counted up to the clear after tap loading; a gain lowered at 1 in 3 with the
-       clear 40 and 48 enabled cycles after the write)
+     - bench ``status`` and the patched reset simulation (the clear 49 enabled cycles after the last tap write's
+       acknowledge). Not shown tight: with waits of 0 to 48 cycles the run still passed, since the case's loaded taps do
+       not clip, and no run lowers a gain at a reduced ``adc_valid`` rate.
    * - C-4
      - A release 1.0 driver that checks ``STATUS`` against 0 after tap loading can read 0x38 and report refused tap
        writes that never happened. The release 1.0 bench masks ``STATUS`` with 0x7, so it cannot see this.
@@ -284,8 +286,10 @@ top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
        planned run, although it sets the flag again at once after a clear when traffic stops after a block whose symbol 7
        clipped. So does a flag taken from the 8-bit or derotated value, or from one half of the symbol only.
      - minor
-     - The bench clears with traffic stopped after such a block. The vector case adds, in a band that never clips,
-       symbols with ``y`` exactly -128 and 127 on each axis, including -128 on a rotated index of band 0 or 2, and in the
-       clipping band symbols clipped on I only and on Q only.
-     - bench ``status``; vector case ``clip`` and ``tests/model`` (``test_clip``); mutants on the patched RTL in the
-       ECO sign-off configuration
+     - The bench clears with traffic stopped just past a clipped symbol, and its hand mutants cover the other cases. The
+       vector case holds, in a band that never clips, a soft value of exactly -128 on a rotated index.
+     - bench ``status`` (a clear with traffic held just past a clipped symbol must leave 0; hand mutants of the flag
+       logic, each caught: set without ``b*_valid``, -128 or 127 counted, real or imaginary part only, rotated read);
+       vector case ``clip`` (a band-2 soft value of exactly -128 that the derotation turns into 127, never flagged) and
+       ``tests/model`` (``test_clip``). The sign-off command's random draw of mutants on the patched RTL hit none of the
+       new logic.

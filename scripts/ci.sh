@@ -59,6 +59,8 @@ layout_checks() {
   step equivalence make equiv
 }
 
+# release 1.0's synthesis comes first, since both layout groups read it
+step synth make synth THREADS="$threads"
 function_checks &
 eco_function_checks &
 layout_checks &
