@@ -226,6 +226,15 @@ $(FINAL_DIR)/inputs.sha: $(ECO_CONES) $(RELEASE_DB) FORCE
 
 include tools/eco.mk
 
+# clock-pin slew of the ECO layout: the new registers hang on leaves of the
+# release's tree, which no repair may touch, so their slew is checked here
+.PHONY: eco-clock-slew
+eco-clock-slew:
+	$(MAKE) clock-slew SLEW_DB=$(FINAL_DB) SLEW_SPEF=$(FINAL_SPEF) SLEW_DIR=$(CHECKS_DIR)
+	@grep -h -E 'over 60 ps|over the limit|violations' $(CHECKS_DIR)/clock_slew_typical.rpt $(CHECKS_DIR)/clock_slew_slow.rpt
+	@! grep -h -E 'over 60 ps: [1-9]|over the limit: [1-9]|violations: [1-9]' $(CHECKS_DIR)/clock_slew_typical.rpt \
+	  $(CHECKS_DIR)/clock_slew_slow.rpt > /dev/null || { echo "FAIL clock-pin slew or limits of the ECO layout"; exit 1; }
+
 # registers that the sign-off equivalence check leaves undecided must keep
 # release 1.0's fan-in cell for cell (signoff/pending)
 .PHONY: eco-same-cones
@@ -315,7 +324,7 @@ check-views:
 # checks run after the command whatever its verdict, and the target fails if
 # any of them fails. SIGNOFF_FLAGS=--record renews the recorded figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := reset-x equiv check-targets handoff-folder check-views scan-shift $(if $(ECO),check-floorplan eco-same-cones)
+SIGNOFF_CHECKS := reset-x equiv check-targets handoff-folder check-views scan-shift $(if $(ECO),check-floorplan eco-clock-slew eco-same-cones)
 .PHONY: signoff-one
 signoff:
 	@status=0; \

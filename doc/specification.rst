@@ -642,12 +642,12 @@ again.
    * - Edit
      - fill out of the rows; cone cells and new registers (as scan flops) created; the changed registers' data inputs
        rewired; logic of the release left without load removed
-   * - Place
-     - each new cell at the mean place of the cells that it connects to, then legalized with every cell of the release
-       locked
-   * - Clocks
-     - each new flop on the nearest leaf of its own clock gate's tree, the gate found by its instance name in the reference
-       netlist; the three ``STATUS`` flags on the nearest leaf of the ungated ``clk`` tree
+   * - Place and clocks
+     - each new cell at the mean place of the cells that it connects to; then each new flop at the middle of the sinks of
+       the nearest leaf of its own clock gate's tree (the gate found by its instance name in the reference netlist), or of
+       the ungated ``clk`` tree for the three ``STATUS`` flags, and on that leaf, with its cone following it; all new
+       cells legalized with every cell of the release locked. A first run that placed the flops by their data alone left
+       a flop 100 um from its leaf and 51 clock pins over the 60 ps slew limit.
    * - Scan
      - each new flop, in name order, after the nearest flop of the currently shortest chains, never behind chain 4's lockup
        latch

@@ -51,7 +51,7 @@ layout_checks() {
   # the patched copy and its reference netlist come from the group above
   while [ ! -f "$logs/eco-ready" ]; do sleep 5; done
   step eco make ECO=eco1 final THREADS="$threads"
-  step eco-checks make ECO=eco1 check-route check-floorplan scan-shift
+  step eco-checks make ECO=eco1 check-route check-floorplan eco-clock-slew scan-shift
   step eco-equivalence make ECO=eco1 equiv
   step targets make check-targets
   step views sh -c 'make -j3 VIEW_THREADS=2 handoff-1.0 && make check-views'

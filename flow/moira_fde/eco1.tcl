@@ -231,7 +231,64 @@ proc eco_moved {label {restore 0}} {
   return $moved
 }
 
+# clocks: a leaf of the register's own clock gate, or of the ungated clock tree
+proc eco_clock_leaves {net} {
+  set leaves {}
+  set front [list $net]
+  while {[llength $front]} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set sinks {}
+    foreach load [flow_net_loads $net] {
+      lassign $load inst pin
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend front [[flow_output_term $inst] getNet]
+      } elseif {$pin eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
+        lappend sinks $inst
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list $net $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc eco_mean {insts} {
+  set sx 0
+  set sy 0
+  foreach inst $insts {
+    lassign [flow_centre $inst] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {$sx / [llength $insts]}] [expr {$sy / [llength $insts]}]
+}
+
+set leaves_of {}
+foreach register $new_registers {
+  lassign $register inst data clock_kind clock_name
+  if {$clock_kind eq "gate"} {
+    set gate [$block findInst $clock_name]
+    if {$gate eq "NULL"} {
+      eco_fail "no clock gate $clock_name"
+    }
+    set root [[$gate findITerm GCLK] getNet]
+  } else {
+    set root [[$block findBTerm $clock_name] getNet]
+  }
+  set leaves [eco_clock_leaves $root]
+  if {![llength $leaves]} {
+    eco_fail "no clock leaf below $clock_name for [$inst getName]"
+  }
+  dict set leaves_of $inst $leaves
+}
+
 # place each new cell at the mean of what it connects to, then legalize them alone
+# A new register then moves to the middle of the sinks of the nearest leaf of
+# its clock, so that its clock wire stays as short as its neighbours', and
+# the cells of its cone follow it.
 proc eco_neighbours {inst} {
   set result {}
   foreach iterm [$inst getITerms] {
@@ -247,6 +304,28 @@ proc eco_neighbours {inst} {
   }
   return $result
 }
+
+proc eco_spread {movable rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    foreach inst $movable {
+      set sx 0
+      set sy 0
+      set n 0
+      foreach other [eco_neighbours $inst] {
+        if {[dict exists $::position $other]} {
+          lassign [dict get $::position $other] x y
+          set sx [expr {$sx + $x}]
+          set sy [expr {$sy + $y}]
+          incr n
+        }
+      }
+      if {$n} {
+        dict set ::position $inst [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      }
+    }
+  }
+}
+
 set movable {}
 foreach name $added {
   lappend movable [$block findInst $name]
@@ -257,24 +336,34 @@ foreach inst [$block getInsts] {
     dict set position $inst [flow_centre $inst]
   }
 }
-for {set round 0} {$round < 40} {incr round} {
-  foreach inst $movable {
-    set sx 0
-    set sy 0
-    set n 0
-    foreach other [eco_neighbours $inst] {
-      if {[dict exists $position $other]} {
-        lassign [dict get $position $other] x y
-        set sx [expr {$sx + $x}]
-        set sy [expr {$sy + $y}]
-        incr n
-      }
-    }
-    if {$n} {
-      dict set position $inst [list [expr {$sx / $n}] [expr {$sy / $n}]]
+eco_spread $movable 40
+set leaf_of {}
+set cone_cells {}
+foreach inst $movable {
+  if {![dict exists $leaves_of $inst]} {
+    lappend cone_cells $inst
+    continue
+  }
+  if {![dict exists $position $inst]} {
+    eco_fail "[$inst getName] connects to nothing placed"
+  }
+  lassign [dict get $position $inst] x y
+  set best ""
+  set best_distance -1
+  foreach leaf [dict get $leaves_of $inst] {
+    lassign $leaf net sinks
+    lassign [eco_mean $sinks] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best [list $net $lx $ly]
+      set best_distance $distance
     }
   }
+  lassign $best net lx ly
+  dict set leaf_of $inst $net
+  dict set position $inst [list $lx $ly]
 }
+eco_spread $cone_cells 40
 foreach inst $movable {
   if {![dict exists $position $inst]} {
     eco_fail "[$inst getName] connects to nothing placed"
@@ -295,70 +384,26 @@ foreach inst $movable {
 eco_note [format "new cells placed: %d, farthest from its target %.2f um" [llength $movable] \
   [expr {$far / double([$block getDbUnitsPerMicron])}]]
 
-# clocks: a leaf of the register's own clock gate, or of the ungated clock tree
-proc eco_clock_leaves {net} {
-  set leaves {}
-  set front [list $net]
-  while {[llength $front]} {
-    set net [lindex $front 0]
-    set front [lrange $front 1 end]
-    set sinks 0
-    foreach load [flow_net_loads $net] {
-      lassign $load inst pin
-      set master [[$inst getMaster] getName]
-      if {[string match BUF* $master]} {
-        lappend front [[flow_output_term $inst] getNet]
-      } elseif {$pin eq "CLK" && [regexp {^(DFF|SDF)} $master]} {
-        incr sinks
-      }
-    }
-    if {$sinks} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-proc eco_leaf_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
+# each new register on the leaf that it was placed by
+set farthest 0
 foreach register $new_registers {
-  lassign $register inst data clock_kind clock_name
-  if {$clock_kind eq "gate"} {
-    set gate [$block findInst $clock_name]
-    if {$gate eq "NULL"} {
-      eco_fail "no clock gate $clock_name"
+  set inst [lindex $register 0]
+  set net [dict get $leaf_of $inst]
+  [$inst findITerm CLK] connect $net
+  eco_touch $net
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend sinks [$iterm getInst]
     }
-    set root [[$gate findITerm GCLK] getNet]
-  } else {
-    set root [[$block findBTerm $clock_name] getNet]
   }
-  set leaves [eco_clock_leaves $root]
-  if {![llength $leaves]} {
-    eco_fail "no clock leaf below $clock_name for [$inst getName]"
-  }
+  lassign [eco_mean $sinks] lx ly
   lassign [flow_centre $inst] x y
-  set best ""
-  set best_distance -1
-  foreach leaf $leaves {
-    set driver [eco_leaf_driver $leaf]
-    lassign [flow_centre $driver] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  [$inst findITerm CLK] connect $best
-  eco_touch $best
-  puts $report "clock [$inst getName] [$best getName] [format %.2f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um"
+  set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double([$block getDbUnitsPerMicron])}]
+  set farthest [expr {max($farthest, $distance)}]
+  puts $report "clock [$inst getName] [$net getName] [format %.2f $distance] um from the mean of its leaf"
 }
+eco_note [format "new registers clocked: %d, farthest %.2f um from the mean of its leaf's sinks" [llength $new_registers] $farthest]
 
 # scan: each new flop after the nearest flop of the currently shortest chains,
 # never behind a lockup latch
