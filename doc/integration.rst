@@ -267,8 +267,8 @@ pulsed together from the tester. Chain 0 holds 2,422 flops and chains 1 to 3 and
 ``clk`` flops, then a lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the 77 ``reg_clk`` flops,
 2,422 flops in all. Chains invert, since the kit's scan flop has only an inverted output. The shift simulation of
 ``tests/scan`` traces each chain's polarity from the netlist. Release 1.1's chains are 30 flops longer in all: chains 0,
-1, 6 and 7 hold 2,426 flops and chains 2 to 5 hold 2,427, chain 4 with 2,350 ``clk`` flops ahead of the latch (interface
-document, scan).
+2, 5 and 6 hold 2,426 flops and chains 1, 3, 4 and 7 hold 2,427, chain 4 with 2,350 ``clk`` flops ahead of the latch
+(interface document, scan).
 
 Release 1.1
 ===========

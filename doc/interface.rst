@@ -280,18 +280,15 @@ meaning.
    * - 0
      - 2,422
      - 2,426
-   * - 1
-     - 2,423
-     - 2,426
-   * - 2, 3, 5
+   * - 1, 3, 7
      - 2,423
      - 2,427
+   * - 2, 5, 6
+     - 2,423
+     - 2,426
    * - 4 (``clk`` flops, lockup latch, 77 ``reg_clk`` flops)
      - 2,422 (2,345 and 77)
      - 2,427 (2,350 and 77)
-   * - 6, 7
-     - 2,423
-     - 2,426
    * - All
      - 19,382
      - 19,412

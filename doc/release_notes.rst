@@ -2,6 +2,55 @@
 Moira-FDE release notes
 =======================
 
+Release 1.1
+===========
+
+Release 1.1 adds the symbol clip flags to ``STATUS`` and the block's revision to ``ID``, made as a functional ECO on the
+routed database of release 1.0. No placement or routing of the whole design ran again: the outline, pins, LEF abstract,
+clock tree, power grid and every cell of release 1.0 stay where they were. Sign-off: see below (run r14 of commit
+@COMMIT@).
+
+Change
+------
+
+- ``STATUS`` bits 5:3: symbol clip of band 2 to 0, sticky, write 1 to clear, 0 after ``rst_n``, set by a valid symbol
+  whose soft value was saturated to 8 bits (specification, band processing; interface, register map and symbol clip).
+- ``ID`` bits 15:8: revision, 1 from this release (0x4D460102 as built).
+- A ``STATUS`` clear that meets a set of the same bit leaves it set, for the refused-access bits too. Release 1.0 lost the
+  clear of bits 2:0 when a tap access withdrawn by ``reg_rst_n`` was still finishing (review finding C-1).
+- The sources are release 1.0's with ``eco/moira_fde_eco1.patch`` (RTL, model, bench, vector case ``clip``, reset
+  simulation); ``make ECO=eco1`` applies it to a copy under ``build/``.
+
+The ECO
+-------
+
+``make ECO=eco1 final`` applies the patch to a copy, synthesizes the reference netlist with release 1.0's operator
+choices as a guide, compares the two RTL versions (seven changed register bits and 30 new registers), and runs the ECO
+stage on release 1.0's final database: 208 cone cells and 30 scan flops created, the changed registers rewired, 58 cells of
+the release left without load removed (56 of the replaced cones, two repeaters on split scan links), each new flop placed
+at the middle of its clock leaf's sinks and its cone beside it, the touched nets routed, every endpoint timed at SS, TT and
+FF. Frozen figures (run r15): @FROZEN@. The scan chains hold 2,426 or 2,427 flops, 30 more in all, none behind the lockup
+latch.
+
+Sign-off figures
+----------------
+
+@FIGURES@
+
+Open items
+----------
+
+- The sign-off command's equivalence check leaves 38 registers of two unchanged multipliers in band 2 undecided
+  (``signoff/pending``, reason ``tool:``), so release 1.1 ends SIGNOFF OPEN: the reference netlist built those two
+  operators anew, and the check's conflict limit is fixed. The equivalence checker's two jobs (``make ECO=eco1 equiv``)
+  prove the ECO netlist equal to the reference netlist, these registers included, and the reference equal to the patched
+  RTL; ``make ECO=eco1 eco-same-cones`` shows their fan-in is release 1.0's cell for cell.
+- The sign-off command's random draw of mutants on the patched RTL hit none of the new logic; hand mutants of the flag
+  logic in the bench stand in. The wait of 48 enabled cycles after tap loading is stated, not shown tight by a test.
+- Release 1.0's open items stand: typical-only register-file views and empty GDS cells, the DRC deck on sampled windows,
+  one RC set, power in ``func`` only, about 1,000 hold buffers on the register-file inputs.
+
+
 Release 1.0
 ===========
 

@@ -647,7 +647,7 @@ again.
        the nearest leaf of its own clock gate's tree (the gate found by its instance name in the reference netlist), or of
        the ungated ``clk`` tree for the three ``STATUS`` flags, and on that leaf, with its cone following it; all new
        cells legalized with every cell of the release locked. A first run that placed the flops by their data alone left
-       a flop 100 um from its leaf and 51 clock pins over the 60 ps slew limit.
+       51 clock pins over the 60 ps slew limit (run r14).
    * - Scan
      - each new flop, in name order, after the nearest flop of the currently shortest chains, never behind chain 4's lockup
        latch
