@@ -7,8 +7,10 @@ Release 1.1
 
 Release 1.1 adds the symbol clip flags to ``STATUS`` and the block's revision to ``ID``, made as a functional ECO on the
 routed database of release 1.0. No placement or routing of the whole design ran again: the outline, pins, LEF abstract,
-clock tree, power grid and every cell of release 1.0 stay where they were. Sign-off: see below (run r14 of commit
-@COMMIT@).
+clock tree, power grid and every cell of release 1.0 stay where they were. Run r15 of commit 58b945d gave SIGNOFF OPEN:
+28 checks passed, and the one open item is the sign-off command's equivalence check, pending with a reason that starts
+``tool:`` (below); every project check passed on the same build. Release 1.0 signed off again in run r14 with r13's
+figures.
 
 Change
 ------
@@ -29,13 +31,20 @@ choices as a guide, compares the two RTL versions (seven changed register bits a
 stage on release 1.0's final database: 208 cone cells and 30 scan flops created, the changed registers rewired, 58 cells of
 the release left without load removed (56 of the replaced cones, two repeaters on split scan links), each new flop placed
 at the middle of its clock leaf's sinks and its cone beside it, the touched nets routed, every endpoint timed at SS, TT and
-FF. Frozen figures (run r15): @FROZEN@. The scan chains hold 2,426 or 2,427 flops, 30 more in all, none behind the lockup
+FF. Frozen figures (run r15): 298 cells added (goal at most 476), 58 removed (at most 100), 0 moved, 0 resized, 676 nets rerouted (at most 940). The scan chains hold 2,426 or 2,427 flops, 30 more in all, none behind the lockup
 latch.
 
 Sign-off figures
 ----------------
 
-@FIGURES@
+- Setup slack +24.5 / +218.5 / +253.3 ps in ``func`` at SS / TT / FF, +589.8 ps in ``shift``, hold slack +7.4 ps at FF,
+  TNS 0 (release 1.0: +24.6 / +218.4 / +252.4, +589.6, +7.3 ps).
+- Static drop 1.39% on ``VSS`` and 1.26% on ``VDD``; power 158.4 mW in ``func`` at TT (158.3 mW in release 1.0).
+- 101,553 placed cells, 16,109 um\ :sup:`2` of standard cells; clock-pin slew 33.2 ps at worst; enable slack +117.4 ps,
+  broadcast +240.8 ps; SLVT 13.5%.
+- Bench 12 runs, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95% caught, gate-level simulation of the
+  ECO netlist passed.
+- The equivalence checker proves the ECO netlist against the patched RTL through the reference netlist in two jobs.
 
 Open items
 ----------

@@ -26,6 +26,8 @@ r10    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,3
 r11    whole sign-off      +33.0     0    +6.1      n/a       0    105,400  16,396
 r12    final, extracted    +19.5     0    +7.4      n/a       0    101,313  16,080
 r13    whole sign-off      +24.6     0    +7.3      n/a       0    101,313  16,080
+r14    whole sign-off      +24.6     0    +7.3      n/a       0    101,313  16,080
+r15    ECO sign-off        +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -66,3 +68,10 @@ The records:
 - ``r13_clean_signoff.rst``: ``make signoff`` whole from a clean checkout,
   with the target and view checks, recorded in ``signoff.csv``. Its figures
   are those of release 1.0.
+- ``r14_release_1_1_first_signoff.rst``: both releases from a clean checkout;
+  release 1.0 signed off again with r13's figures (its row), release 1.1's
+  first ECO missed the clock-pin slew at 51 pins.
+- ``r15_release_1_1_signoff.rst``: release 1.1's ECO with its flops on their
+  clock leaves, signed off but for the sign-off command's equivalence item
+  (pending, ``tool:``); the ECO's frozen figures against their goals and its
+  figures against release 1.0. Its row gives the ECO layout.
