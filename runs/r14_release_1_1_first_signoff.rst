@@ -1,5 +1,5 @@
 r14: both releases from a clean checkout, release 1.1's clock-pin slew missed
-===========================================================================
+=============================================================================
 
 A fresh clone of commit 686385c, with ``build/`` linked to an empty folder, ran ``make signoff SIGNOFF_FLAGS=--record``:
 release 1.0 whole, then release 1.1 (``make ECO=eco1 signoff-one``). The flow ran with 8 threads and the command with 8

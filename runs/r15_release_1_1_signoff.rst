@@ -1,5 +1,5 @@
 r15: release 1.1 signed off with the ECO's flops on their clock leaves
-=====================================================================
+======================================================================
 
 In the clone of run r14, after release 1.0 had been built and signed off there, the work tree was moved to commit 58b945d
 (the ECO stage places each new flop at the middle of its clock leaf's sinks, and ``make ECO=eco1 eco-clock-slew`` checks
