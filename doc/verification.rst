@@ -358,6 +358,13 @@ last tap write and requires two reads of exactly 0.
        stage now puts such cells back and legalizes the new ones around them
    * - floorplan check on the ECO database
      - the routed database's fill counted as placed cells (96.0% utilization); fill is now left out
+   * - equivalence of the ECO netlist (``make ECO=eco1 equiv``)
+     - an ECO netlist with one cone cell changed from AND to OR: the second job ended ``NOT-EQUIVALENT`` at
+       ``reg_rdata[3]``
+   * - clock-pin slew (``make ECO=eco1 eco-clock-slew``)
+     - the ECO layout of run r14, whose new flops hung far from their leaves: 4 clock nets with a pin over 60 ps at TT
+   * - same cones (``make ECO=eco1 eco-same-cones``)
+     - a list naming ``read_result_q[3]``, whose cone the ECO replaced: 54 cells differ
 
 The 49-cycle wait after tap loading was not shown to be tight: with waits of 0 to 48 cycles the run ``status`` still
 passed, since the loaded taps of the case do not clip. Leaving the clear out does fail. The sign-off command's mutants on
