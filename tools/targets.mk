@@ -2,10 +2,14 @@
 # Makefile includes this file after tools.mk. Each corner is timed in a
 # session of its own, and the rule fails on a FAIL line, a failed session or
 # a report without its closing count of checks.
+# The paths follow the configuration that make was given. They are set, not
+# defaulted: make signoff runs release 1.1's checks in a make below release
+# 1.0's, whose exported paths would otherwise stand. A path given on make's
+# command line still wins.
 
-TARGETS_DIR ?= $(BUILD)/targets
-TARGETS_DB ?= $(FINAL_DB)
-TARGETS_SPEF ?= $(FINAL_DIR)/$(DESIGN).spef
+TARGETS_DIR = $(BUILD)/targets
+TARGETS_DB = $(FINAL_DB)
+TARGETS_SPEF = $(FINAL_DIR)/$(DESIGN).spef
 export TARGETS_DIR TARGETS_DB TARGETS_SPEF
 
 .PHONY: check-targets
