@@ -371,6 +371,24 @@ passed, since the loaded taps of the case do not clip. Leaving the clear out doe
 the patched RTL drew 30 and 20 places as for release 1.0, none in the new logic, with the same two survivors as above; the
 mutants of the flag logic listed in the table stand in for them.
 
+A second draw of the sign-off command's mutants on release 1.1 (``signoff run signoff/moira_fde_eco1.toml --only mutants
+--seed 2`` on the build of commit 762a409, 9 minutes) caught 28 of 30 and 18 of 20, again none in the new logic. Its four
+survivors were read against the RTL and are taken as equivalent at the ports; no proof was run for them, and the command
+proved none of them equivalent:
+
+* ``mf_split_lane``, the clamp's lower bound -2048 changed to -2047: a value of -2048 then takes the clamp's arm, which
+  returns -2048, the value itself, so the function is unchanged.
+* The clock gate enable of two register-file wrappers (band 2's taps, band 0's spectrum) without its reset term, the class
+  of the first survivor above. With the enable low while ``rst_n`` is low, the pin registers then keep a read or write
+  that was pending when the reset began, and the macro performs it at the first enabled edge after the reset instead of
+  the first edge of the reset: the same address and data, before any access requested after the reset. The read data of
+  such a read are not taken, since the lanes and the band take a wrapper's data only at the stage after their own read.
+* ``mf_lanes``, band 0's spectrum read enable taken for every valid tag: band 0's macro is then also read while band 1 or
+  2 is served, but the lanes take a band's spectrum word only when the tag at the spectrum stage names that band, so only
+  band 0's wrapper read register sees the extra reads, and band 0's own read reloads it before it is taken.
+
+No better test was written for them, as none can tell them apart at the ports if the reading holds.
+
 Not covered
 ===========
 
