@@ -401,3 +401,9 @@ Four branches stay unreached. A halved difference lies between -2047 and 2048, s
 butterfly and in the band's inverse transform is never taken, and no run gives the 2048 of the inverse transform's
 first halved difference. The split's clamp of a rotated difference below -2047 needs nearly every odd sample of a block at
 full scale in one phase, and no run reaches it.
+
+For release 1.1, the wait after tap loading is not shown tight (release 1.1, above), and no run lowers a band's gain
+with ``adc_valid`` dropping, so a flag set by a symbol of the old gain in that traffic is not exercised. The sign-off
+command's ``rtl`` item, on both releases, checks 2,059 of about 60,500 compare points on 20,000 random cycles rather than
+by proof (run r17); the equivalence checker's jobs prove every compare point, with ``scan_en`` held at 0 and the scan
+outputs left out as in that item.

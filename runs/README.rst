@@ -28,6 +28,8 @@ r12    final, extracted    +19.5     0    +7.4      n/a       0    101,313  16,0
 r13    whole sign-off      +24.6     0    +7.3      n/a       0    101,313  16,080
 r14    whole sign-off      +24.6     0    +7.3      n/a       0    101,313  16,080
 r15    ECO sign-off        +24.5     0    +7.4      n/a       0    101,553  16,109
+r16    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r17    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -75,3 +77,11 @@ The records:
   clock leaves, signed off but for the sign-off command's equivalence item
   (pending, ``tool:``); the ECO's frozen figures against their goals and its
   figures against release 1.0. Its row gives the ECO layout.
+- ``r16_both_releases_one_run.rst``: both releases in one ``make signoff``
+  from a clean checkout, with r13's and r15's figures; release 1.1's target
+  check had read release 1.0's layout, and the fix. Its row, as r17's, gives
+  the ECO layout; release 1.0's figures in both equal r13's row.
+- ``r17_both_releases_signoff.rst``: the same whole run with the fix, each
+  target check on its own layout; release 1.0 SIGNOFF PASS, release 1.1
+  SIGNOFF OPEN on the pending equivalence item, every project check passed.
+  The README's figures come from this run.
