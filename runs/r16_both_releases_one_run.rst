@@ -1,5 +1,5 @@
 r16: both releases in one make signoff, release 1.1's target check on the wrong layout
-=====================================================================================
+======================================================================================
 
 A fresh clone of commit 762a409 with ``build/`` empty ran ``make signoff SIGNOFF_FLAGS=--record`` whole: release 1.0
 from synthesis to its sign-off and project checks, then release 1.1 from the patch to its sign-off and project checks.
