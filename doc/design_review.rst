@@ -254,9 +254,11 @@ top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
        gives two waits that firmware can time: ``TAP`` reads while frozen, or ``reg_clk`` cycles at the normal
        ``adc_valid`` rate (band processing). The bring-up in the integration notes clears the flags after the gain
        writes.
-     - bench ``status`` and the patched reset simulation (the clear 49 enabled cycles after the last tap write's
-       acknowledge). Not shown tight: with waits of 0 to 48 cycles the run still passed, since the case's loaded taps do
-       not clip, and no run lowers a gain at a reduced ``adc_valid`` rate.
+     - bench ``status``, settle trials: old gains and taps written back at ``adc_valid`` rates of one low cycle in 3 and
+       in 64 and with traffic held around the write, the clear swept from 9 to 70 enabled cycles after the ``reg_ack``.
+       No flag is set from 48 cycles on; with traffic held the last old-gain flag comes at a wait of 46 (run r18). Both
+       waits that firmware can time leave the flag clear. The patched reset simulation clears 49 enabled cycles after
+       the last tap write.
    * - C-4
      - A release 1.0 driver that checks ``STATUS`` against 0 after tap loading can read 0x38 and report refused tap
        writes that never happened. The release 1.0 bench masks ``STATUS`` with 0x7, so it cannot see this.

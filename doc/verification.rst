@@ -321,7 +321,8 @@ The run ``status`` compares each ``STATUS`` read with the case as a window at th
 symbol that left between the last clear's acknowledge and its own request, and may show only those that left after the
 last clear's request and before its own acknowledge (interface, symbol clip). It covers:
 
-* a clear 49 enabled cycles after the last tap write, then reads during and after traffic;
+* a clear whose request rises 56 or 57 enabled cycles after the last tap write's ``reg_ack`` rose (the bench counts 49
+  from the rise, and the request then waits for the next ``reg_clk`` edge), then reads during and after traffic;
 * a clear that meets a set: the bench finds the first offset at which a read misses a clipped symbol, then requires a
   clear at that offset to keep the flag and a clear one edge earlier to remove it, and repeats this after ``rst_n``;
 * a held output flag without ``b*_valid``: with traffic held just past a clipped symbol, a clear must leave 0;
@@ -330,7 +331,8 @@ last clear's request and before its own acknowledge (interface, symbol clip). It
   for the written bits and every other bit unchanged (both outcomes occur);
 * a ``STATUS`` write of 0x3F right after a withdrawn band-1 ``TAP`` read, then a read that must return 0 (review C-1);
 * a ``STATUS`` read in the first ``reg_clk`` cycle after each reset: 0 after both resets and after ``rst_n`` in traffic
-  with all six flags set, unchanged after ``reg_rst_n`` alone.
+  with all six flags set, unchanged after ``reg_rst_n`` alone;
+* settle trials, described below.
 
 The patched reset simulation also expects revision 1, loads 96 small taps, clears ``STATUS`` 49 enabled cycles after the
 last tap write and requires two reads of exactly 0.
@@ -365,16 +367,79 @@ last tap write and requires two reads of exactly 0.
      - the ECO layout of run r14, whose new flops hung far from their leaves: 4 clock nets with a pin over 60 ps at TT
    * - same cones (``make ECO=eco1 eco-same-cones``)
      - a list naming ``read_result_q[3]``, whose cone the ECO replaced: 54 cells differ
+   * - bench, settle trials
+     - an RTL copy whose band clip flags reach ``STATUS`` 16 ``clk`` cycles late (``flag 1 after a clear raised 48
+       enabled cycles``, held gain trials at phase 3); traffic held only after the ``reg_ack`` (the held gain trials
+       never read the flag set, ``no held gain trial read the flag set at a wait of 45 enabled cycles or more``, seen
+       before the least wait was lowered to 44); the raised gain left out (``no settle gain trial read
+       the flag set``)
 
-The 49-cycle wait after tap loading was not shown to be tight: with waits of 0 to 48 cycles the run ``status`` still
-passed, since the loaded taps of the case do not clip. Leaving the clear out does fail. The sign-off command's mutants on
-the patched RTL drew 30 and 20 places as for release 1.0, none in the new logic, with the same two survivors as above; the
-mutants of the flag logic listed in the table stand in for them.
+The settle trials at the end of run ``status`` show how long flags from an old gain or tap keep arriving after the
+write. A band that never clips at the case's gain is raised to full gain, or one of its taps is set to its most negative
+value, which clips about one symbol in five. A few blocks pass so that clipped symbols flow, and the case's value is
+written back. The band's bit is cleared after a swept wait, counted in enabled cycles from the write's ``reg_ack`` rising
+to the clear's ``reg_req`` rising, and read four blocks later. In traffic the write is performed well before its
+``reg_ack`` rises, so enabled cycles pass during the handshake. The held trials reach the case that the specification's
+wait is derived for: ``adc_valid`` is low from before the write until its ``reg_ack`` has risen, then high for exactly
+the swept number of enabled cycles, and low again through the clear. A tap write needs enabled cycles, so in the held tap
+trials it gets exactly two, one for each word, and none passes between the last of them and the ``reg_ack``. The phase of
+the write within a block is swept as well. Run r18 gave:
+
+.. list-table:: Settle trials of run ``status`` (run r18)
+   :header-rows: 1
+
+   * - Trials
+     - Count
+     - Waits (enabled cycles)
+     - Flag still set up to
+     - Flag clear from
+   * - gain, ``adc_valid`` low in about one cycle in 3
+     - 96
+     - 9 to 70
+     - 28
+     - 30
+   * - gain, low in about one cycle in 64
+     - 24
+     - 26 to 64
+     - never set
+     - 26
+   * - tap, low in about one cycle in 3
+     - 96
+     - 16 to 67
+     - 24
+     - 25
+   * - tap, low in about one cycle in 64
+     - 24
+     - 27 to 63
+     - never set
+     - 27
+   * - gain, traffic held around the write
+     - 152
+     - 38 to 51
+     - 46
+     - 47
+   * - tap, traffic held around the write
+     - 80
+     - 30 to 49
+     - 40
+     - 41
+
+A trial fails when its wait is 48 enabled cycles or more and the flag reads set. The held gain trials must read the flag
+set at some wait of 44 or more, and the trials of each kind must read it set at least once, so that they are seen to meet
+symbols of the old value. The gate-level simulations of the sign-off command run the same trials on the routed netlist,
+which loads the taps a block later than the RTL, and its held gain trials read the last old flag at a wait of 45. With traffic held, the last old-gain flag arrives one enabled cycle before the specified wait
+of 48 runs out, at the worst phase of the write (phase 3 of 16 as the bench counts them), so the wait is shown tight within one
+cycle. In traffic at one in 64 the handshake alone spans at least 26 enabled cycles, and no trial there read an old
+flag. The two waits that firmware can time were run eight times each and left the flag clear every time: 8 ``reg_clk``
+cycles at one in 64 (52 to 56 enabled cycles), and 16 performed ``TAP`` reads of the frozen band at one in 3 and one in
+64 (739 to 1,142 enabled cycles). Symbols are not compared with the case during the trials, and the stream restarts from
+the case's first word at a block boundary when it nears its end. The trials add about 210 us of simulated time and 6 s
+to run ``status``.
 
 A second draw of the sign-off command's mutants on release 1.1 (``signoff run signoff/moira_fde_eco1.toml --only mutants
---seed 2`` on the build of commit 762a409, 9 minutes) caught 28 of 30 and 18 of 20, again none in the new logic. Its four
-survivors were read against the RTL and are taken as equivalent at the ports; no proof was run for them, and the command
-proved none of them equivalent:
+--seed 2`` on the build of commit 762a409, 9 minutes) caught 28 of 30 and 18 of 20, again none in the new logic. The same
+draw on the build of commit 07d6bd6 (run r17's) gave the same result. Its four survivors were read against the RTL and
+are taken as equivalent at the ports; no proof was run for them, and the command's proofs of them ended without a verdict:
 
 * ``mf_split_lane``, the clamp's lower bound -2048 changed to -2047: a value of -2048 then takes the clamp's arm, which
   returns -2048, the value itself, so the function is unchanged.
@@ -402,8 +467,17 @@ butterfly and in the band's inverse transform is never taken, and no run gives t
 first halved difference. The split's clamp of a rotated difference below -2047 needs nearly every odd sample of a block at
 full scale in one phase, and no run reaches it.
 
-For release 1.1, the wait after tap loading is not shown tight (release 1.1, above), and no run lowers a band's gain
-with ``adc_valid`` dropping, so a flag set by a symbol of the old gain in that traffic is not exercised. The sign-off
-command's ``rtl`` item, on both releases, checks 2,059 of about 60,500 compare points on 20,000 random cycles rather than
-by proof (run r17); the equivalence checker's jobs prove every compare point, with ``scan_en`` held at 0 and the scan
-outputs left out as in that item.
+For release 1.1, the held tap trials read the flag set up to a wait of 40 enabled cycles, not the 46 of the gain
+trials, since the old tap clips only about one symbol in five and each phase gets few trials, so no tightness check is
+made for taps. The held trials see a flag that reaches ``STATUS`` late only from 16 ``clk`` cycles of delay; delays of 8 to
+15 cycles fail the meeting checks of run ``status``, and a delay of 4 cycles passed the whole bench, as it lies within the
+windows that the interface document gives at the ports.
+
+The sign-off command's ``rtl`` item, on both releases, checks 2,059 of about 60,500 compare points on 20,000 random cycles
+rather than by proof (runs r17 and r18); the equivalence checker's jobs prove every compare point, with ``scan_en`` held
+at 0 and the scan outputs left out as in that item. In the sign-off command's gate-level simulations every run takes more
+cycles on the routed netlist than on the reference netlist, in both releases: about 800 more in most runs (3 to 7%), and
+10% more in run ``status``, whose trials write taps many times. The two netlists are proved equal register for register,
+clocks included, and every run passes on both, but the cause of the difference was not traced. A likely one, not
+checked, is that the bench drives ``adc_valid`` and ``adc_data`` at the ``clk`` edge itself, so that in a simulation
+without delays the routed netlist's input flops, which take ``clk`` through the clock tree, can sample the new value.

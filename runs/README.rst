@@ -30,6 +30,7 @@ r14    whole sign-off      +24.6     0    +7.3      n/a       0    101,313  16,0
 r15    ECO sign-off        +24.5     0    +7.4      n/a       0    101,553  16,109
 r16    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r17    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r18    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -84,4 +85,6 @@ The records:
 - ``r17_both_releases_signoff.rst``: the same whole run with the fix, each
   target check on its own layout; release 1.0 SIGNOFF PASS, release 1.1
   SIGNOFF OPEN on the pending equivalence item, every project check passed.
-  The README's figures come from this run.
+- ``r18_settle_trials_signoff.rst``: the same whole run with the settle trials
+  in release 1.1's bench, and the first attempt that the routed netlist's
+  gate-level simulation stopped. The README's figures come from this run.
