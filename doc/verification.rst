@@ -478,6 +478,7 @@ rather than by proof (runs r17 and r18); the equivalence checker's jobs prove ev
 at 0 and the scan outputs left out as in that item. In the sign-off command's gate-level simulations every run takes more
 cycles on the routed netlist than on the reference netlist, in both releases: about 800 more in most runs (3 to 7%), and
 10% more in run ``status``, whose trials write taps many times. The two netlists are proved equal register for register,
-clocks included, and every run passes on both, but the cause of the difference was not traced. A likely one, not
-checked, is that the bench drives ``adc_valid`` and ``adc_data`` at the ``clk`` edge itself, so that in a simulation
-without delays the routed netlist's input flops, which take ``clk`` through the clock tree, can sample the new value.
+clocks included, and every run passes on both, but the cause of the difference was not traced. The bench drives
+``adc_valid`` and ``adc_data`` at the ``clk`` edge itself, which a netlist that takes ``clk`` through its clock tree
+could sample early in a simulation without delays, but that is not the cause: with both driven 50 ps after the edge,
+on run r18's build, the routed netlist still took 20,809 cycles in run ``workload`` against the reference's 20,006.

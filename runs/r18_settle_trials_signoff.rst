@@ -89,6 +89,8 @@ What the run does not show
   set up to a wait of 40.
 - In the gate-level simulations every run takes more cycles on the routed netlist than on the reference netlist, in both
   releases (``FIGURE cycles`` 20,810 against 20,007 in run ``workload``, 351,507 against 318,884 in run ``status``),
-  although the equivalence checker proves the two equal. The cause was not traced.
+  although the equivalence checker proves the two equal. The cause was not traced. It is not the bench's driving of
+  ``adc_valid`` and ``adc_data`` at the ``clk`` edge: with both driven 50 ps after the edge (a copy of the bench, not
+  committed, run through ``--only gatesim`` on this build) the runs took 20,809 and 20,006 cycles.
 - The sign-off command's ``rtl`` item again checked 2,059 of 60,506 compare points on random cycles, and its DRC ran on
   68 of the die's 338 windows.
