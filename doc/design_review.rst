@@ -172,8 +172,8 @@ Release 1.1 change
 Release 1.1 adds symbol clip flags to ``STATUS`` and the revision to ``ID``, made as an ECO on the release 1.0 layout. The
 cases E-1 to E-5 were found on the plan of the change and fixed in it. The cases C-1 to C-7 come from a
 reading of the requirements, the documents and the change by a reader with no part in it, who traced the RTL, the bench
-and the release 1.0 final DEF by hand and simulated nothing. The bench run ``status`` is the release 1.1 run of the
-top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
+and the release 1.0 final DEF by hand and simulated nothing. V-1 was found later, in the gate-level runs. The bench run
+``status`` is the release 1.1 run of the top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
 
 .. list-table::
    :header-rows: 1
@@ -255,8 +255,8 @@ top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
        ``adc_valid`` rate (band processing). The bring-up in the integration notes clears the flags after the gain
        writes.
      - bench ``status``, settle trials: old gains and taps written back at ``adc_valid`` rates of one low cycle in 3 and
-       in 64 and with traffic held around the write, the clear swept from 9 to 70 enabled cycles after the ``reg_ack``.
-       No flag is set from 48 cycles on; with traffic held the last old-gain flag comes at a wait of 46 (run r18). Both
+       in 64 and with traffic held around the write, the clear swept from 15 to 65 enabled cycles after the ``reg_ack``.
+       No flag is set from 48 cycles on; with traffic held the last old-gain flag comes at a wait of 45 (run r19). Both
        waits that firmware can time leave the flag clear. The patched reset simulation clears 49 enabled cycles after
        the last tap write.
    * - C-4
@@ -295,3 +295,15 @@ top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
        vector case ``clip`` (a band-2 soft value of exactly -128 that the derotation turns into 127, never flagged) and
        ``tests/model`` (``test_clip``). The sign-off command's random draw of mutants on the patched RTL hit none of the
        new logic.
+   * - V-1
+     - Found by tracing why the routed netlist's gate-level runs took about 800 more ``clk`` cycles than the RTL's. The
+       bench's host changes ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` in the same time step as the
+       ``reg_clk`` edge, so the block's first register sees them at that edge or at the next as the simulation build
+       orders its events. The RTL and the reference netlist saw them one ``reg_clk`` cycle early in each phase of the
+       handshake, so every figure that spans a register access, the settle trials' waits among them, was measured on a
+       handshake shorter than hardware gives.
+     - minor
+     - Release 1.1's bench delivers the four inputs to the block 100 ps after the edge. Release 1.0's bench is kept as
+       built, and its figures across register accesses stay one cycle per phase short on the RTL.
+     - the sign-off command's bench and gate-level simulations in run r19: the RTL, the reference netlist and the routed
+       netlist take the same number of cycles in each of the 12 runs (20,810 in ``workload``, 351,507 in ``status``)

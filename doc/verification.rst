@@ -317,11 +317,20 @@ flags against the case ``clip`` (band 0 clipped at gain 0x5C0 in 9 valid symbols
 soft value of exactly -128 that the derotation turns into 127). The bench takes the case folder from ``+cases=``, which
 the sign-off configuration of release 1.1 points at the patched copy.
 
+In release 1.1's bench, ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` reach the block's pins 100 ps after the
+``reg_clk`` edge at which the host changes them, as from a host register's clock-to-output delay; the interface's least
+input delay of 0 is the block's hold check. Release 1.0's bench changes them in the same time step as the edge. There
+they meet the block's first register (``request_q``) in a race that each simulation build decides by its own order of
+events. In the sign-off command's simulations the RTL and the reference netlist see the change at that same edge, one
+``reg_clk`` cycle early in each phase of the handshake, and the routed netlist sees it at the next edge, as hardware does.
+This made the routed netlist's gate-level runs longer than the RTL's and the reference netlist's (run r18, below). With the delay, the RTL and both netlists take
+the same number of cycles in every run (run r19: 20,810 in run ``workload`` and 351,507 in run ``status`` on each).
+
 The run ``status`` compares each ``STATUS`` read with the case as a window at the ports: a read must show every clipped
 symbol that left between the last clear's acknowledge and its own request, and may show only those that left after the
 last clear's request and before its own acknowledge (interface, symbol clip). It covers:
 
-* a clear whose request rises 56 or 57 enabled cycles after the last tap write's ``reg_ack`` rose (the bench counts 49
+* a clear whose request rises 55 or 56 enabled cycles after the last tap write's ``reg_ack`` rose (the bench counts 49
   from the rise, and the request then waits for the next ``reg_clk`` edge), then reads during and after traffic;
 * a clear that meets a set: the bench finds the first offset at which a read misses a clipped symbol, then requires a
   clear at that offset to keep the flag and a clear one edge earlier to remove it, and repeats this after ``rst_n``;
@@ -368,11 +377,14 @@ last tap write and requires two reads of exactly 0.
    * - same cones (``make ECO=eco1 eco-same-cones``)
      - a list naming ``read_result_q[3]``, whose cone the ECO replaced: 54 cells differ
    * - bench, settle trials
-     - an RTL copy whose band clip flags reach ``STATUS`` 16 ``clk`` cycles late (``flag 1 after a clear raised 48
-       enabled cycles``, held gain trials at phase 3); traffic held only after the ``reg_ack`` (the held gain trials
-       never read the flag set, ``no held gain trial read the flag set at a wait of 45 enabled cycles or more``, seen
-       before the least wait was lowered to 44); the raised gain left out (``no settle gain trial read
-       the flag set``)
+     - On the bench of run r18: an RTL copy whose band clip flags reach ``STATUS`` 16 ``clk`` cycles late (``flag 1
+       after a clear raised 48 enabled cycles``, held gain trials at phase 3); traffic held only after the ``reg_ack``
+       (the held gain trials never read the flag set, ``no held gain trial read the flag set at a wait of 45 enabled
+       cycles or more``, seen before the least wait was lowered to 44); the raised gain left out (``no settle gain trial
+       read the flag set``). Again on the bench of run r19, run ``status`` alone on copies not committed: flags 6
+       enabled cycles late (``settle held gain band 2, phase 3: flag 1 after a clear raised 48 enabled cycles``, six
+       held gain trials); traffic held only after the ``reg_ack`` (``no held gain trial read the flag set at a wait of
+       44 enabled cycles or more``); the raised gain left out (``band 1 at an old gain gave no clipped symbol``)
 
 The settle trials at the end of run ``status`` show how long flags from an old gain or tap keep arriving after the
 write. A band that never clips at the case's gain is raised to full gain, or one of its taps is set to its most negative
@@ -383,9 +395,9 @@ to the clear's ``reg_req`` rising, and read four blocks later. In traffic the wr
 wait is derived for: ``adc_valid`` is low from before the write until its ``reg_ack`` has risen, then high for exactly
 the swept number of enabled cycles, and low again through the clear. A tap write needs enabled cycles, so in the held tap
 trials it gets exactly two, one for each word, and none passes between the last of them and the ``reg_ack``. The phase of
-the write within a block is swept as well. Run r18 gave:
+the write within a block is swept as well. Run r19 gave:
 
-.. list-table:: Settle trials of run ``status`` (run r18)
+.. list-table:: Settle trials of run ``status`` (run r19)
    :header-rows: 1
 
    * - Trials
@@ -395,29 +407,29 @@ the write within a block is swept as well. Run r18 gave:
      - Flag clear from
    * - gain, ``adc_valid`` low in about one cycle in 3
      - 96
-     - 9 to 70
-     - 28
-     - 30
+     - 18 to 65
+     - 25
+     - 26
    * - gain, low in about one cycle in 64
      - 24
-     - 26 to 64
+     - 32 to 63
      - never set
-     - 26
+     - 32
    * - tap, low in about one cycle in 3
      - 96
-     - 16 to 67
-     - 24
+     - 15 to 63
      - 25
+     - 26
    * - tap, low in about one cycle in 64
      - 24
-     - 27 to 63
+     - 34 to 63
      - never set
-     - 27
+     - 34
    * - gain, traffic held around the write
      - 152
      - 38 to 51
+     - 45
      - 46
-     - 47
    * - tap, traffic held around the write
      - 80
      - 30 to 49
@@ -426,13 +438,15 @@ the write within a block is swept as well. Run r18 gave:
 
 A trial fails when its wait is 48 enabled cycles or more and the flag reads set. The held gain trials must read the flag
 set at some wait of 44 or more, and the trials of each kind must read it set at least once, so that they are seen to meet
-symbols of the old value. The gate-level simulations of the sign-off command run the same trials on the routed netlist,
-which loads the taps a block later than the RTL, and its held gain trials read the last old flag at a wait of 45. With traffic held, the last old-gain flag arrives one enabled cycle before the specified wait
-of 48 runs out, at the worst phase of the write (phase 3 of 16 as the bench counts them), so the wait is shown tight within one
-cycle. In traffic at one in 64 the handshake alone spans at least 26 enabled cycles, and no trial there read an old
-flag. The two waits that firmware can time were run eight times each and left the flag clear every time: 8 ``reg_clk``
-cycles at one in 64 (52 to 56 enabled cycles), and 16 performed ``TAP`` reads of the frozen band at one in 3 and one in
-64 (739 to 1,142 enabled cycles). Symbols are not compared with the case during the trials, and the stream restarts from
+symbols of the old value. The gate-level simulations of the sign-off command run the same trials on the reference and
+the routed netlist, and in run r19 both took the same number of cycles as the RTL. With traffic held, the last old-gain
+flag arrives at a wait of 45, so a wait of 46 was enough at the worst phase of the write (phase 3 of 16 as the bench
+counts them), and the specified wait of 48 is shown tight within two cycles. Run r18, whose bench changed the register
+port's inputs at the ``reg_clk`` edge (above), gave 46 on the RTL and 45 on the routed netlist. In traffic at one in 64
+the handshake alone spans at least 32 enabled cycles, and no trial there read an old flag. The two waits that firmware
+can time were run eight times each and left the flag clear every time: 8 ``reg_clk`` cycles at one in 64 (54 to 57
+enabled cycles), and 16 performed ``TAP`` reads of the frozen band at one in 3 and one in 64 (842 to 1,261 enabled
+cycles). Symbols are not compared with the case during the trials, and the stream restarts from
 the case's first word at a block boundary when it nears its end. The trials add about 210 us of simulated time and 6 s
 to run ``status``.
 
@@ -467,18 +481,29 @@ butterfly and in the band's inverse transform is never taken, and no run gives t
 first halved difference. The split's clamp of a rotated difference below -2047 needs nearly every odd sample of a block at
 full scale in one phase, and no run reaches it.
 
-For release 1.1, the held tap trials read the flag set up to a wait of 40 enabled cycles, not the 46 of the gain
-trials, since the old tap clips only about one symbol in five and each phase gets few trials, so no tightness check is
-made for taps. The held trials see a flag that reaches ``STATUS`` late only from 16 ``clk`` cycles of delay; delays of 8 to
-15 cycles fail the meeting checks of run ``status``, and a delay of 4 cycles passed the whole bench, as it lies within the
-windows that the interface document gives at the ports.
+For release 1.1, the held tap trials read the flag set up to a wait of 40 enabled cycles (11 of 80 trials read it set),
+not the 45 of the gain trials, since the old tap clips only about one symbol in five and each phase gets few trials, so
+no tightness check is made for taps. A flag that reaches ``STATUS`` late by a number of ``clk`` cycles is caught by the
+meeting checks of run ``status``, not by the held trials, whose clears wait for traffic held for many ``clk`` cycles: on
+run r19's bench, delays of 8, 16 and 32 cycles fail the meeting checks, with 8 and 16 the held gain trials still read
+the last flag at 45 (32 stops the run at 20 failed checks first), and a delay of 4 cycles passes run ``status``, as it
+lies within the windows that the interface document gives at the ports. On run r18's bench the held gain trials also
+caught the delay of 16, by one cycle. A delay counted in enabled cycles reaches the held trials: 6 enabled cycles fail
+them (above).
 
 The sign-off command's ``rtl`` item, on both releases, checks 2,059 of about 60,500 compare points on 20,000 random cycles
-rather than by proof (runs r17 and r18); the equivalence checker's jobs prove every compare point, with ``scan_en`` held
-at 0 and the scan outputs left out as in that item. In the sign-off command's gate-level simulations every run takes more
-cycles on the routed netlist than on the reference netlist, in both releases: about 800 more in most runs (3 to 7%), and
-10% more in run ``status``, whose trials write taps many times. The two netlists are proved equal register for register,
-clocks included, and every run passes on both, but the cause of the difference was not traced. The bench drives
-``adc_valid`` and ``adc_data`` at the ``clk`` edge itself, which a netlist that takes ``clk`` through its clock tree
-could sample early in a simulation without delays, but that is not the cause: with both driven 50 ps after the edge,
-on run r18's build, the routed netlist still took 20,809 cycles in run ``workload`` against the reference's 20,006.
+rather than by proof (runs r17 to r19); the equivalence checker's jobs prove every compare point, with ``scan_en`` held
+at 0 and the scan outputs left out as in that item.
+
+Release 1.0's bench, kept as built, still changes the register port's inputs at the ``reg_clk`` edge. Its RTL runs and
+the reference netlist's gate-level runs therefore see each request and each release one ``reg_clk`` cycle early, and its
+figures that count cycles across a register access (tap loading time, the word at which the taps are in place) are one
+cycle per handshake phase shorter than the routed netlist gives: about 800 ``clk`` cycles more in most gate-level runs
+of the routed netlist, 3 to 7% (run r19). Every run passes on the RTL and on both netlists. This was traced on run r18's
+build of release 1.1, whose bench then drove the register port the same way, with copies of the bench that were not
+committed: with the register port driven 200 ps after the edge, the RTL took 20,810 cycles in run ``workload``, as the
+routed netlist does, against 20,007 without the delay; driving ``adc_valid`` and ``adc_data`` 50 ps after the ``clk`` edge changed
+nothing (routed netlist 20,809, reference 20,006). A copy that printed each access showed the release phase taking 2
+``reg_clk`` cycles on the RTL and 3 with the delay. The outcome belongs to the build, not to the logic: probe builds of
+both netlists with the kit's cell models saw the change at the same edge in Verilator (20,007 cycles each) and at the
+next edge in the team's simulator (20,810 each).

@@ -31,6 +31,7 @@ r15    ECO sign-off        +24.5     0    +7.4      n/a       0    101,553  16,1
 r16    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r17    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r18    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r19    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -87,4 +88,8 @@ The records:
   SIGNOFF OPEN on the pending equivalence item, every project check passed.
 - ``r18_settle_trials_signoff.rst``: the same whole run with the settle trials
   in release 1.1's bench, and the first attempt that the routed netlist's
-  gate-level simulation stopped. The README's figures come from this run.
+  gate-level simulation stopped.
+- ``r19_register_port_delay_signoff.rst``: the same whole run with release
+  1.1's bench driving the register port after the ``reg_clk`` edge, so that
+  the RTL and both netlists take the same cycles; how the routed netlist's
+  extra cycles were traced. The README's figures come from this run.

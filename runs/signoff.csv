@@ -17,10 +17,10 @@ moira_fde,setup_slack_ns,0.024579
 moira_fde,synth_cells,95480
 moira_fde,timed_endpoints,80926
 moira_fde,wire_length_um,499903
-moira_fde_eco1,bench_cycles,20007
+moira_fde_eco1,bench_cycles,20810
 moira_fde_eco1,bench_sample_to_symbol_cycles,101
-moira_fde_eco1,bench_steady_end_ns,14169
-moira_fde_eco1,bench_steady_start_ns,11750
+moira_fde_eco1,bench_steady_end_ns,14738
+moira_fde_eco1,bench_steady_start_ns,12306
 moira_fde_eco1,bench_sym_per_kcycle,1500
 moira_fde_eco1,cell_area_um2,16109.1
 moira_fde_eco1,core_area_um2,30556.9
