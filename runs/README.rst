@@ -32,6 +32,7 @@ r16    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r17    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r18    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r19    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r20    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -92,4 +93,7 @@ The records:
 - ``r19_register_port_delay_signoff.rst``: the same whole run with release
   1.1's bench driving the register port after the ``reg_clk`` edge, so that
   the RTL and both netlists take the same cycles; how the routed netlist's
-  extra cycles were traced. The README's figures come from this run.
+  extra cycles were traced.
+- ``r20_tap_tightness_signoff.rst``: the same whole run with the tightness
+  check for taps in release 1.1's bench. The README's figures come from this
+  run.
