@@ -257,7 +257,7 @@ and the release 1.0 final DEF by hand and simulated nothing. V-1 was found later
      - bench ``status``, settle trials: old gains and taps written back at ``adc_valid`` rates of one low cycle in 3 and
        in 64 and with traffic held around the write, the clear swept from 15 to 65 enabled cycles after the ``reg_ack``.
        No flag is set from 48 cycles on; with traffic held the last old-gain and old-tap flags come at a wait of 45 (run
-       r20). Both
+       r21). Both
        waits that firmware can time leave the flag clear. The patched reset simulation clears 49 enabled cycles after
        the last tap write.
    * - C-4

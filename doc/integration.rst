@@ -291,7 +291,7 @@ block's revision to ``ID`` (interface document, register map):
      - bits 2:0 as before, bits 5:3 symbol clip of band 2 to 0, bits 31:6 read 0
 
 ``make handoff`` builds release 1.1's folder from the ECO database (``make handoff-1.0`` release 1.0's); its manifest names
-the release and the commit. The views are checked as release 1.0's were (``make check-views`` passed in run r20), the
+the release and the commit. The views are checked as release 1.0's were (``make check-views`` passed in run r21), the
 models come from the ECO layout, and the reference model is the patched one, with ``model/mfmodel/registers.py`` for
 ``ID`` and ``STATUS``. Timing at the block's ports did not move by more than a few picoseconds: setup slack +24.5 ps at
 SS and hold slack +7.4 ps at FF inside the block, the ``clk`` tree's latency 266.7 ps at SS (266.5 ps in release 1.0).

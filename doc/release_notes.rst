@@ -7,8 +7,8 @@ Release 1.1
 
 Release 1.1 adds the symbol clip flags to ``STATUS`` and the block's revision to ``ID``, made as a functional ECO on the
 routed database of release 1.0. No placement or routing of the whole design ran again: the outline, pins, LEF abstract,
-clock tree, power grid and every cell of release 1.0 stay where they were. Run r20, one ``make signoff`` of both releases
-from a clean checkout of commit f622184, gave release 1.1 SIGNOFF OPEN: 28 checks passed, and the one open item is the
+clock tree, power grid and every cell of release 1.0 stay where they were. Run r21, one ``make signoff`` of both releases
+from a clean checkout of commit 232a391, gave release 1.1 SIGNOFF OPEN: 28 checks passed, and the one open item is the
 sign-off command's equivalence check, pending with a reason that starts ``tool:`` (below); every project check passed on
 the same build. Release 1.0 signed off in the same run (SIGNOFF PASS) with r13's figures.
 
@@ -31,7 +31,7 @@ choices as a guide, compares the two RTL versions (seven changed register bits a
 stage on release 1.0's final database: 208 cone cells and 30 scan flops created, the changed registers rewired, 58 cells of
 the release left without load removed (56 of the replaced cones, two repeaters on split scan links), each new flop placed
 at the middle of its clock leaf's sinks and its cone beside it, the touched nets routed, every endpoint timed at SS, TT and
-FF. Frozen figures (run r20, as in r15 to r19): 298 cells added (goal at most 476), 58 removed (at most 100), 0 moved, 0 resized, 676 nets rerouted (at most 940). The scan chains hold 2,426 or 2,427 flops, 30 more in all, none behind the lockup
+FF. Frozen figures (run r21, as in r15 to r20): 298 cells added (goal at most 476), 58 removed (at most 100), 0 moved, 0 resized, 676 nets rerouted (at most 940). The scan chains hold 2,426 or 2,427 flops, 30 more in all, none behind the lockup
 latch.
 
 Sign-off figures
@@ -57,7 +57,7 @@ Open items
 - The sign-off command's random draw of mutants on the patched RTL hit none of the new logic; hand mutants of the flag
   logic in the bench stand in. A second draw (seed 2) left four survivors, taken as equivalent at the ports by reading
   alone, with no proof (Moira-FDE verification, release 1.1). The bench's settle trials show the wait of 48 enabled cycles after a
-  gain or tap write within two cycles; for taps only two of 400 held trials reach a wait of 44 or more (Moira-FDE
+  gain or tap write within two cycles; for taps only six of 784 held trials reach a wait of 44 or more (Moira-FDE
   verification, release 1.1).
 - Release 1.0's bench changes the register port's inputs in the same time step as the ``reg_clk`` edge, so its RTL and
   reference-netlist runs see each handshake phase one ``reg_clk`` cycle early, and the routed netlist's gate-level runs

@@ -324,8 +324,8 @@ they meet the block's first register (``request_q``) in a race that each simulat
 events. In the sign-off command's simulations the RTL and the reference netlist see the change at that same edge, one
 ``reg_clk`` cycle early in each phase of the handshake, and the routed netlist sees it at the next edge, as hardware does.
 This made the routed netlist's gate-level runs longer than the RTL's and the reference netlist's (run r18, below). With the delay, the RTL and both netlists take
-the same number of cycles in every run (run r19: 20,810 in run ``workload`` and 351,507 in run ``status`` on each; run
-r20, with more held tap trials: 542,361 in run ``status``).
+the same number of cycles in every run (run r19: 20,810 in run ``workload`` and 351,507 in run ``status`` on each; runs
+r20 and r21, with more held tap trials: 542,361 and 772,523 in run ``status``).
 
 The run ``status`` compares each ``STATUS`` read with the case as a window at the ports: a read must show every clipped
 symbol that left between the last clear's acknowledge and its own request, and may show only those that left after the
@@ -401,9 +401,10 @@ the swept number of enabled cycles, and low again through the clear. A tap write
 trials it gets exactly two, one for each word, and none passes between the last of them and the ``reg_ack``. The phase of
 the write within a block is swept as well: the held gain trials take every phase at waits of 42 to 49, and the held tap
 trials, whose old tap clips about one symbol in five, take every phase twice at waits of 38 to 47, after one phase in four
-at each wait from 30 to 49. Run r20 gave:
+at each wait from 30 to 49, and then every phase twelve times more at waits of 44 and 45, six times in each band. Run
+r21 gave:
 
-.. list-table:: Settle trials of run ``status`` (run r20)
+.. list-table:: Settle trials of run ``status`` (run r21)
    :header-rows: 1
 
    * - Trials
@@ -437,7 +438,7 @@ at each wait from 30 to 49. Run r20 gave:
      - 45
      - 46
    * - tap, traffic held around the write
-     - 400
+     - 784
      - 30 to 49
      - 45
      - 46
@@ -445,10 +446,11 @@ at each wait from 30 to 49. Run r20 gave:
 A trial fails when its wait is 48 enabled cycles or more and the flag reads set. The held gain trials and the held tap
 trials must each read the flag set at some wait of 44 or more, and the trials in traffic of each kind must read it set
 at least once, so that they are seen to meet symbols of the old value. The gate-level simulations of the sign-off
-command run the same trials on the reference and the routed netlist, and in runs r19 and r20 both took the same number
+command run the same trials on the reference and the routed netlist, and in runs r19 to r21 both took the same number
 of cycles as the RTL. With traffic held, the last old-gain flag arrives at a wait of 45 at the worst phase of the write
-(phase 3 of 16 as the bench counts them), and the last old-tap flag at a wait of 45 at phase 4 in band 2 (25 of the 400
-held tap trials read the flag set, three of them at 43 to 45). A wait of 46 was enough for both, so the specified wait of
+(phase 3 of 16 as the bench counts them), and the last old-tap flag at a wait of 45 at phase 4 in band 2 (28 of the 784
+held tap trials read the flag set, six of them at 44 or 45, all in band 2 at phases 4 and 5; in run r20, before the
+twelve sweeps at 44 and 45, two of 400 did). A wait of 46 was enough for both, so the specified wait of
 48 is shown tight within two cycles for gain and tap writes. Run r18, whose bench changed the register port's inputs at
 the ``reg_clk`` edge (above), gave 46 on the RTL and 45 on the routed netlist for gains; runs r18 and r19, with 80 held
 tap trials at one phase in four, read the old-tap flag only up to a wait of 40. In traffic at one in 64
@@ -456,8 +458,8 @@ the handshake alone spans at least 32 enabled cycles, and no trial there read an
 can time were run eight times each and left the flag clear every time: 8 ``reg_clk`` cycles at one in 64 (54 to 57
 enabled cycles), and 16 performed ``TAP`` reads of the frozen band at one in 3 and one in 64 (842 to 1,261 enabled
 cycles). Symbols are not compared with the case during the trials, and the stream restarts from
-the case's first word at a block boundary when it nears its end. Run ``status`` takes 385 us of simulated time, of which
-the trials take about 345 us, and 12 s of the bench's simulation time (run r20).
+the case's first word at a block boundary when it nears its end. Run ``status`` takes 548 us of simulated time, of which
+the trials take about 508 us, and 13 s of the bench's simulation time (run r21).
 
 A second draw of the sign-off command's mutants on release 1.1 (``signoff run signoff/moira_fde_eco1.toml --only mutants
 --seed 2`` on the build of commit 762a409, 9 minutes) caught 28 of 30 and 18 of 20, again none in the new logic. The same
@@ -491,9 +493,11 @@ first halved difference. The split's clamp of a rotated difference below -2047 n
 full scale in one phase, and no run reaches it.
 
 For release 1.1, the held tap trials reach the worst case through few trials: the old tap clips about one symbol in five,
-and only two of the 400 trials read the flag set at a wait of 44 or more, both in band 2, whose trials alternate with
-band 1's. A change to the case or to the order of the trials can move them below the least longest wait of 44, which
-then fails the run rather than passing it. A flag that reaches ``STATUS`` late by a number of ``clk`` cycles is caught by the
+so a trial reads the flag set at a wait of 44 or more only where the last block with the old tap clips one of its last
+symbols. Six of the 784 trials did in run r21, all in band 2 at phases 4 and 5 (two of 400 in run r20, before the twelve
+sweeps at waits of 44 and 45 were added). A change to the case or to the order of the trials can still move them all
+below the least longest wait of 44, which then fails the run rather than passing it. Band 1's held tap trials read the
+flag set up to a wait of 40 only. A flag that reaches ``STATUS`` late by a number of ``clk`` cycles is caught by the
 meeting checks of run ``status``, not by the held trials, whose clears wait for traffic held for many ``clk`` cycles: on
 run r19's bench, delays of 8, 16 and 32 cycles fail the meeting checks, with 8 and 16 the held gain trials still read
 the last flag at 45 (32 stops the run at 20 failed checks first), and a delay of 4 cycles passes run ``status``, as it

@@ -33,6 +33,7 @@ r17    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r18    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r19    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r20    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r21    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -95,5 +96,8 @@ The records:
   the RTL and both netlists take the same cycles; how the routed netlist's
   extra cycles were traced.
 - ``r20_tap_tightness_signoff.rst``: the same whole run with the tightness
-  check for taps in release 1.1's bench. The README's figures come from this
-  run.
+  check for taps in release 1.1's bench.
+- ``r21_held_tap_sweeps_signoff.rst``: the same whole run with twelve more
+  held tap sweeps at waits of 44 and 45 in release 1.1's bench, so that the
+  tightness check for taps rests on six trials. The README's figures come
+  from this run.
