@@ -318,6 +318,17 @@ check-views:
 	  $(foreach lib,$(call cell_libs,RVT,SS),slow=$(lib)) $(foreach lib,$(call cell_libs,RVT,TT),typical=$(lib)) \
 	  $(foreach lib,$(call cell_libs,RVT,FF),fast=$(lib))
 
+# past releases, each built from its release commit (doc/release_notes.rst) in
+# a worktree of its own under build/releases: make release-1.1 signs both
+# releases off again and gives their power at SS and FF
+RELEASE_COMMIT_1.0 := 1074a3c
+RELEASE_COMMIT_1.1 := 232a391
+RELEASE_GOALS_1.0 := final
+RELEASE_GOALS_1.1 := signoff power-corners "ECO=eco1 power-corners"
+.PHONY: release-1.0 release-1.1
+release-1.0 release-1.1: release-%:
+	scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
+
 # sign-off on the final layout, and its early checks on the placed one
 # make signoff signs off both releases, each with every project check;
 # signoff-one does the configuration that ECO selects. The project's own
