@@ -81,7 +81,8 @@
       "+test=reset_reg",
       "+test=refused",
       "+test=noise",
-      "+test=limits"
+      "+test=limits",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,7 @@ module mf_band #(
   output logic         symbol_valid,
   output logic [7:0]   symbol_i,
   output logic [7:0]   symbol_q,
+  output logic         symbol_clip,
 
   output logic         block_boundary,
   output logic         boundary_block_valid,
@@ -340,6 +341,7 @@ module mf_band #(
     .fft_sample       (time_data[47:24]),
     .qam64            (qam64),
     .symbol_valid     (symbol_valid),
+    .symbol_clip      (symbol_clip),
     .symbol_i         (symbol_i),
     .symbol_q         (symbol_q),
     .error_valid      (error_valid),

@@ -13,6 +13,7 @@ module mf_band_symbols #(
   output logic        symbol_valid,
   output logic [7:0]  symbol_i,
   output logic [7:0]  symbol_q,
+  output logic        symbol_clip,
   output logic        error_valid,
   output logic        error_start,
   output logic        error_block_valid,
@@ -27,6 +28,10 @@ module mf_band_symbols #(
       return 8'h80;
     end
     return value[7:0];
+  endfunction
+
+  function automatic logic clipped8(logic signed [11:0] value);
+    return value > 12'sd127 || value < -12'sd128;
   endfunction
 
   function automatic logic [7:0] negate8(logic [7:0] value);
@@ -115,12 +120,14 @@ module mf_band_symbols #(
     end
   end
 
-  // symbol slots, saturated to 8 bits on the way in
+  // symbol slots, saturated to 8 bits on the way in, each with its clip flag
   logic [7:0][15:0] slot_value;
+  logic [7:0]       slot_clip;
 
   for (genvar i = 0; i < 8; i++) begin : g_slot
     logic        slot_clk;
     logic [15:0] value_q;
+    logic        clip_q;
 
     mf_clock_gate u_clock_gate (
       .clk        (clk),
@@ -131,9 +138,11 @@ module mf_band_symbols #(
 
     always_ff @(posedge slot_clk) begin
       value_q <= {saturate8(fft_sample[23:12]), saturate8(fft_sample[11:0])};
+      clip_q <= clipped8(fft_sample[23:12]) | clipped8(fft_sample[11:0]);
     end
 
     assign slot_value[i] = value_q;
+    assign slot_clip[i] = clip_q;
   end
 
   // slicer and error
@@ -189,6 +198,7 @@ module mf_band_symbols #(
   logic        symbol_valid_q;
   logic [7:0]  symbol_i_q;
   logic [7:0]  symbol_q_q;
+  logic        symbol_clip_q;
   logic        error_valid_q;
   logic        error_start_q;
   logic        error_block_valid_q;
@@ -227,9 +237,11 @@ module mf_band_symbols #(
     if (reset) begin
       symbol_i_q <= '0;
       symbol_q_q <= '0;
+      symbol_clip_q <= 1'b0;
     end else begin
       symbol_i_q <= output_re;
       symbol_q_q <= output_im;
+      symbol_clip_q <= slot_clip[symbol_index];
     end
   end
 
@@ -240,6 +252,7 @@ module mf_band_symbols #(
   assign symbol_valid = symbol_valid_q & output_enable;
   assign symbol_i = symbol_i_q;
   assign symbol_q = symbol_q_q;
+  assign symbol_clip = symbol_valid & symbol_clip_q;
   assign error_valid = error_valid_q;
   assign error_start = error_start_q;
   assign error_block_valid = error_block_valid_q;

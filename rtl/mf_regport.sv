@@ -23,10 +23,12 @@ module mf_regport #(
   output logic [23:0] host_write_data,
   input  logic [2:0]  host_done,
   input  logic [2:0]  host_refused,
-  input  logic [71:0] host_read_data
+  input  logic [71:0] host_read_data,
+  input  logic [2:0]  symbol_clip
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h4D46_0000 | 32'(LANES);
+  localparam logic [7:0] REVISION = 8'd1;
+  localparam logic [31:0] ID_VALUE = 32'h4D46_0000 | {16'd0, REVISION, 8'd0} | 32'(LANES);
 
   typedef enum logic [1:0] {
     PORT_IDLE,
@@ -59,6 +61,7 @@ module mf_regport #(
   logic [11:0] step_q;
   logic [2:0]  freeze_q;
   logic [2:0]  refused_q;
+  logic [2:0]  clip_q;
   logic [2:0]  host_request_q;
   logic        start_access;
   logic        is_id;
@@ -240,17 +243,20 @@ module mf_regport #(
     end
   end
 
-  // refused tap accesses are sticky until written with ones
+  // STATUS flags are sticky until written with ones; a set wins over a clear in the same cycle
+  logic [5:0] status_clear;
+  logic [2:0] refused_set;
+
+  assign status_clear = (start_access && is_status && held_write_q) ? held_data_q[5:0] : 6'd0;
+  assign refused_set = tap_pending_q ? host_done & host_refused & tap_select_q : 3'd0;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       refused_q <= '0;
+      clip_q <= '0;
     end else begin
-      if (start_access && is_status && held_write_q) begin
-        refused_q <= refused_q & ~held_data_q[2:0];
-      end
-      if (tap_pending_q) begin
-        refused_q <= refused_q | (host_done & host_refused & tap_select_q);
-      end
+      refused_q <= refused_q & ~status_clear[2:0] | refused_set;
+      clip_q <= clip_q & ~status_clear[5:3] | symbol_clip;
     end
   end
 
@@ -261,7 +267,7 @@ module mf_regport #(
         read_result_q <= ID_VALUE;
       end
       if (is_status && !held_write_q) begin
-        read_result_q <= {29'd0, refused_q};
+        read_result_q <= {26'd0, clip_q, refused_q};
       end
       if (is_config && !held_write_q) begin
         read_result_q <= config_word;

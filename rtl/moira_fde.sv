@@ -155,6 +155,8 @@ module moira_fde #(
   logic [2:0]  host_refused;
   logic [71:0] host_read_data;
 
+  logic [2:0] symbol_clip;
+
   mf_regport #(
     .LANES(LANES)
   ) u_regport (
@@ -178,7 +180,8 @@ module moira_fde #(
     .host_write_data(host_write_data),
     .host_done      (host_done),
     .host_refused   (host_refused),
-    .host_read_data (host_read_data)
+    .host_read_data (host_read_data),
+    .symbol_clip    (symbol_clip)
   );
 
   // bands
@@ -223,6 +226,7 @@ module moira_fde #(
       .gain                 (gain[12*band+:12]),
       .qam64                (qam64[band]),
       .symbol_valid         (symbol_valid[band]),
+      .symbol_clip          (symbol_clip[band]),
       .symbol_i             (symbol_i[8*band+:8]),
       .symbol_q             (symbol_q[8*band+:8]),
       .block_boundary       (block_boundary[band]),

@@ -14,10 +14,12 @@ module tb_adc_source #(
   int word_count = 0;
   int position = 0;
   int presented = 0;
+  int total = 0;
 
-  // mode: 0 held low, 1 traffic, 2 one enabled cycle per GATE_PERIOD while request is high
+  // mode: 0 held low, 1 traffic, 2 one enabled cycle per GATE_PERIOD while request is high, 3 the next budget words
   int mode = 0;
   int drop_one_in = 0;
+  int budget = 0;
   logic [31:0] state = 32'h1;
   int phase = 0;
 
@@ -60,6 +62,7 @@ module tb_adc_source #(
     case (mode)
       1: enabled = (drop_one_in == 0) || (state % drop_one_in != 0);
       2: enabled = request && (phase == 0);
+      3: enabled = (budget > 0);
       default: enabled = 1'b0;
     endcase
     adc_valid <= enabled;
@@ -67,6 +70,8 @@ module tb_adc_source #(
       adc_data <= (position < word_count) ? words[position] : 32'h0;
       position <= position + 1;
       presented <= presented + 1;
+      total <= total + 1;
+      if (mode == 3) budget <= budget - 1;
     end else begin
       adc_data <= next_state(state ^ 32'h5a5a_1234);
     end

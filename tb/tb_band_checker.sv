@@ -21,6 +21,14 @@ module tb_band_checker #(
   int alternatives = 1;
   int failures = 0;
 
+  // clip bits of the case (bit BAND of each symbol word) and the clk edges at which clipped symbols set the flag
+  logic [3:0] clip_words [0:EXPECTED_MAX-1];
+  bit clips_loaded = 1'b0;
+  int clip_first = 1;
+  realtime clip_times [$];
+  realtime unknown_times [$];
+  int last_enabled = -1;
+
   // stream state since the last restart
   bit active = 1'b0;
   int base = 0;
@@ -60,6 +68,43 @@ module tb_band_checker #(
     blocks = block_count;
     alternatives = alternative_count;
   endtask
+
+  task automatic load_clips(input string path, input int first);
+    $readmemh(path, clip_words, 0, blocks * 8 - 1);
+    clip_first = first;
+    clips_loaded = 1'b1;
+  endtask
+
+  function automatic bit symbol_clips(input int block, input int index);
+    return block >= clip_first && block < blocks && clip_words[block * 8 + index][BAND] === 1'b1;
+  endfunction
+
+  // symbols from the next one on that come before the next clipped one, or -1 within the search
+  function automatic int symbols_before_clip(input int search);
+    int symbol;
+    for (int ahead = 0; ahead < search; ahead++) begin
+      symbol = symbol_count + ahead;
+      if (symbol_clips(1 + symbol / 8 + block_offset, symbol % 8)) return ahead;
+    end
+    return -1;
+  endfunction
+
+  // clipped transfers from one edge to another, with those the case does not cover where asked
+  function automatic bit clipped_within(input realtime from, input realtime to, input bit with_unknown);
+    foreach (clip_times[n]) begin
+      if (clip_times[n] >= from && clip_times[n] <= to) return 1'b1;
+    end
+    if (with_unknown) begin
+      foreach (unknown_times[n]) begin
+        if (unknown_times[n] >= from && unknown_times[n] <= to) return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic realtime last_clip();
+    return (clip_times.size() > 0) ? clip_times[$] : -1.0;
+  endfunction
 
   // post-reset block k is compared with expected block k + offset, if it lies in [first, end)
   task automatic restart(input int enabled_base, input int offset, input int first, input int last);
@@ -185,8 +230,14 @@ module tb_band_checker #(
       end
       if (block >= rate_from_block && block < rate_to_block) rate_symbols++;
 
-      // compare against every alternative still in the running
       expected_block = block + block_offset;
+      last_enabled = enabled_count;
+      if (clips_loaded) begin
+        if (expected_block < clip_first || expected_block >= blocks) unknown_times.push_back($realtime);
+        else if (symbol_clips(expected_block, index)) clip_times.push_back($realtime);
+      end
+
+      // compare against every alternative still in the running
       if (expected_block >= first_compared && expected_block < end_compared) begin
         agree = '0;
         for (int a = 0; a < alternatives; a++) begin

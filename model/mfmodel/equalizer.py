@@ -83,6 +83,11 @@ def soft_symbols(time):
     return tuple(sat(part[..., kept], SYMBOL_WIDTH) for part in time)
 
 
+def symbol_clips(time):
+    kept = slice(WINDOW // 2, WINDOW, 2)
+    return np.any([part[..., kept] != value for part, value in zip(time, soft_symbols(time))], axis=0)
+
+
 def slice_axis(value, qam64):
     qam64 = np.asarray(qam64)[..., None]
     coarse = np.clip(64 * (value // 64) + 32, -96, 96)
@@ -152,6 +157,7 @@ class Result:
         self.output = (np.zeros(shape, np.int64), np.zeros(shape, np.int64))
         self.soft = (np.zeros(shape, np.int64), np.zeros(shape, np.int64))
         self.decision = (np.zeros(shape, np.int64), np.zeros(shape, np.int64))
+        self.clip = np.zeros(shape, bool)
         tap_shape = (count, BAND_COUNT, WINDOW)
         self.taps = (np.zeros(tap_shape, np.int64), np.zeros(tap_shape, np.int64))
         self.trace = {}
@@ -243,6 +249,7 @@ class Equalizer:
             for store, value in ((result.soft, soft), (result.decision, decision), (result.output, derotate(soft))):
                 for part, new in zip(store, value):
                     part[blocks] = new
+            result.clip[blocks] = symbol_clips(time)
             if trace:
                 for name, value in (("window", x), ("gain", scaled), ("weighted", weighted), ("time", time),
                                     ("error", error), ("error_bins", error_bins), ("gradient", gradient_bins)):

@@ -19,7 +19,7 @@ module reset_x_tb;
   localparam realtime REG_CLK_PHASE = 1733ps;
   localparam realtime RESET_RELEASE = 40300ps;
   localparam int QUIET_CYCLES = 120;
-  localparam int TRAFFIC_CYCLES = 700;
+  localparam int TRAFFIC_CYCLES = 7800;
   localparam int GAP_START = 330;
   localparam int GAP_LENGTH = 25;
 
@@ -74,6 +74,11 @@ module reset_x_tb;
 
   logic [31:0] id_expected;
   localparam logic [31:0] CONFIG_EXPECTED = 32'h1030_0100;
+  localparam logic [31:0] REVISION = 32'h0000_0100;
+  localparam int TAPS = 96;
+  // a tap of 1/64 keeps every soft symbol far inside 8 bits
+  localparam logic [31:0] SMALL_TAP = 32'h0000_0010;
+  localparam int SETTLE_CYCLES = 49;
 
   // clocks
   always #CLK_HALF clk = ~clk;
@@ -232,6 +237,35 @@ module reset_x_tb;
     end
   endtask
 
+  // register write, four-phase
+  int valid_cycles = 0;
+  int acknowledged_at = 0;
+
+  task automatic register_write(int unit, logic [9:0] address, logic [31:0] data);
+    int wait_cycles;
+    reg_write[unit] = 1'b1;
+    reg_addr[unit] = address;
+    reg_wdata[unit] = data;
+    reg_req[unit] = 1'b1;
+    wait_cycles = 0;
+    while (reg_ack[unit] !== 1'b1 && wait_cycles < 40) begin
+      @(negedge reg_clk);
+      wait_cycles++;
+    end
+    if (reg_ack[unit] !== 1'b1) begin
+      fail($sformatf("write%0d", unit), $sformatf("%s: write of 0x%03h not acknowledged within 40 reg_clk cycles (reg_ack = %b)",
+        unit_name[unit], address, reg_ack[unit]));
+    end
+    acknowledged_at = valid_cycles;
+    reg_req[unit] = 1'b0;
+    reg_write[unit] = 1'b0;
+    wait_cycles = 0;
+    while (reg_ack[unit] !== 1'b0 && wait_cycles < 40) begin
+      @(negedge reg_clk);
+      wait_cycles++;
+    end
+  endtask
+
   // The clk side of the last unit is never reset, so the design's own assertions do not hold there.
   initial begin
     $assertoff(0, g_unit[REG_ONLY].u_dut);
@@ -253,9 +287,16 @@ module reset_x_tb;
   end
 
   // register accesses, the first raised in the first reg_clk cycle after the resets end
+  int settle_from = 0;
+  int status_cleared_at = -1;
+
   initial begin
-    id_expected = 32'h4D46_0000 | 32'(g_unit[BOTH].u_dut.LANES);
+    id_expected = 32'h4D46_0000 | REVISION | 32'(g_unit[BOTH].u_dut.LANES);
     #(RESET_RELEASE + 400ps);
+    fork
+      register_read(BOTH, 10'h001, 32'h0, 1'b1);
+      register_read(CLK_ONLY, 10'h001, 32'h0, 1'b0);
+    join
     fork
       register_read(BOTH, 10'h000, id_expected, 1'b1);
       register_read(CLK_ONLY, 10'h000, id_expected, 1'b0);
@@ -264,11 +305,24 @@ module reset_x_tb;
     wait (clk_cycle > QUIET_CYCLES + GAP_START);
     @(negedge reg_clk);
     register_read(BOTH, 10'h000, id_expected, 1'b1);
+
+    // clip flags of symbols from undefined taps, then the clear once the loaded taps have settled
+    register_read(BOTH, 10'h001, 32'h0, 1'b0);
+    for (int index = 0; index < TAPS; index++) begin
+      register_write(BOTH, 10'h100 + 10'(index), SMALL_TAP);
+    end
+    settle_from = acknowledged_at;
+    wait (valid_cycles >= settle_from + SETTLE_CYCLES);
+    @(negedge reg_clk);
+    register_write(BOTH, 10'h001, 32'h38);
+    status_cleared_at = clk_cycle;
+    register_read(BOTH, 10'h001, 32'h0, 1'b1);
+    wait (clk_cycle > status_cleared_at + 400);
+    @(negedge reg_clk);
+    register_read(BOTH, 10'h001, 32'h0, 1'b1);
   end
 
   // adc words, unknown while not valid
-  int valid_cycles = 0;
-
   initial begin
     wait (clk_cycle >= QUIET_CYCLES);
     for (int cycle = 0; cycle < TRAFFIC_CYCLES; cycle++) begin
@@ -308,6 +362,10 @@ module reset_x_tb;
       end
       $display("%s: symbols transferred %0d, with unknown bits %0d, outputs now %h (not checked)", unit_name[unit],
         symbols[unit], unknown_symbols[unit], band_symbol[unit]);
+    end
+
+    if (status_cleared_at < 0 || clk_cycle < status_cleared_at + 400) begin
+      fail("status", "both resets: the STATUS clear after tap loading, or the read after it, did not happen in traffic");
     end
 
     // no check passes on a run that never reached the outputs
