@@ -21,6 +21,8 @@ module mf_sram_64x64 #(
   localparam int GROUP_WIDTH = WIDTH / GROUPS;
 
   logic                   gated_clk;
+  logic                   read_clk;
+  logic                   write_clk;
   logic                   pin_read_enable_q;
   logic [5:0]            pin_read_address_q;
   logic                   pin_write_enable_q;
@@ -38,6 +40,23 @@ module mf_sram_64x64 #(
     .enable     (enable | reset),
     .test_enable(scan_en),
     .gated_clk  (gated_clk)
+  );
+
+  // port gates, open only in a cycle in which the port acts
+  // A read and a write on one edge now come from two gates. The layout keeps both gates of a macro on one clock node
+  // with equal drive, so that their edges arrive together at the macro.
+  mf_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     ((enable | reset) & pin_read_enable_q),
+    .test_enable(scan_en),
+    .gated_clk  (read_clk)
+  );
+
+  mf_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     ((enable | reset) & pin_write_enable_q),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
   );
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
@@ -64,11 +83,11 @@ module mf_sram_64x64 #(
   end
 
   fakeregfile_64x64 u_macro (
-    .rclk     (gated_clk),
+    .rclk     (read_clk),
     .ren_in   (pin_read_enable_q),
     .raddr_in (pin_read_address_q),
     .rdata_out(macro_read_data),
-    .wclk     (gated_clk),
+    .wclk     (write_clk),
     .wen_in   (pin_write_enable_q),
     .waddr_in (pin_write_address_q),
     .wdata_in (macro_write_data),
