@@ -308,10 +308,72 @@ timing derates them by 10%, and every figure that rests on them is an estimate.
      - accumulators of bins 0 to 15 and 16 to 31
      - one bin
 
-The wrapper registers every macro input beside the pins and every read word before any logic, and clocks the macro through
-its own clock gate, so nothing happens at a macro in a disabled cycle. An address presented in enabled cycle ``c`` is read at
-the end of ``c + 1`` and the word is available in cycle ``c + 3``. A write presented in cycle ``c`` is seen by any read
-presented later. Each port is used at most once per enabled cycle.
+The wrapper registers every macro input beside the pins and every read word before any logic, and clocks each macro port
+through a clock gate of its own, so nothing happens at a macro in a disabled cycle. An address presented in enabled cycle
+``c`` is read at the end of ``c + 1`` and the word is available in cycle ``c + 3``. A write presented in cycle ``c`` is seen
+by any read presented later. Each port is used at most once per enabled cycle.
+
+Port clock gates
+----------------
+
+The macros' Liberty views charge energy at every edge of ``rclk`` and ``wclk``, whether or not the port acts, so each port
+is clocked only at the edges at which it reads or writes. Every wrapper holds three gates on ``clk``, each an
+``mf_clock_gate`` with ``scan_en`` as its test enable. The 15 wrappers hold 45 clock gates: 15 wrapper gates and 30 port
+gates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Output
+     - Clocks
+     - Enable
+   * - ``u_clock_gate``
+     - ``gated_clk``
+     - pin registers and read data register
+     - ``enable | reset``
+   * - ``u_read_gate``
+     - ``read_clk``
+     - macro pin ``rclk``
+     - ``(enable | reset) & pin_read_enable_q``
+   * - ``u_write_gate``
+     - ``write_clk``
+     - macro pin ``wclk``
+     - ``(enable | reset) & pin_write_enable_q``
+
+A read presented in enabled cycle ``c`` sets ``pin_read_enable_q`` at the edge of ``gated_clk`` that ends ``c``. The
+register drives the AND with the wrapper's enable term into the enable pin of ``u_read_gate``, whose latch takes it while
+``clk`` is low. ``rclk`` therefore rises once, at the edge that ends the next enabled cycle, together with the edge of
+``gated_clk`` that reloads the pin registers. In a disabled cycle the enable term is low and the gate stays closed. The
+setup path starts at the clock pin of ``pin_read_enable_q``, passes the AND, and ends at the enable pin of ``u_read_gate``,
+where it is checked as a clock gating setup against the next rising edge of ``clk`` at the gate, one cycle after launch.
+The region's enable replica reaches the same pin through the OR and the AND in the same cycle as it reaches
+``u_clock_gate``. The write port works the same way with ``pin_write_enable_q`` and ``u_write_gate``.
+
+No read or write is lost or added. A macro acts only at a rising edge of a clock pin at which that port's enable pin is
+high. ``ren_in`` is ``pin_read_enable_q`` itself, and ``u_read_gate`` passes exactly those edges of ``u_clock_gate`` at
+which it is high, so ``rclk`` rises at every edge at which the macro reads and at no other; the same holds for ``wclk`` and
+``wen_in``. The read data register samples the macro output at every edge of ``gated_clk``. The view's only arc to
+``rdata_out`` starts at a rising edge of ``rclk``, so the output changes only after a read, and the register shows the last
+word read in every cycle, as it would with the macro clocked at every enabled edge. The wrapper's ports therefore show the
+same values in every cycle of every mode.
+
+A read and a write of one macro at one edge come from two gates. The views hold no check between ``rclk`` and ``wclk``,
+so the layout keeps both port gates of a macro on one clock tree node with equal drive, and their edges reach the macro
+together. The macros' model returns the old word to a read of the address written at the same edge, and the design
+relies on this nowhere. Only a host tap write can meet a tap read of the same address at one edge, since it writes both
+banks while the multiply reads the active one. The interface document allows old or new taps there (meeting requests),
+so the design needs only that such a read returns one of the two words, which equal arrival keeps. No other macro reads
+and writes one address at one edge:
+
+* The overlap buffer reads the word three places ahead of the one it writes.
+* A reorder bank reads the other block parity, except in the last write cycle of a block, when it reads word 0 or 16 of
+  that block while words 15 and 31 are written.
+* A spectrum word is last read at most 86 cycles after its write and overwritten 128 cycles after it (pipeline and
+  latency).
+* The lanes write only the shadow tap bank, while the multiply reads the active one.
+* An accumulator word is written five cycles after it is read. With six lanes the reads of the next update overlap the
+  last writes of the previous one, eleven bins behind them.
 
 Reorder mapping
 ---------------
@@ -344,12 +406,13 @@ Enable
 in cycle ``c`` lets the edge at the end of ``c`` advance every datapath register, SRAM port and adaptation state of its
 region. Every datapath and adaptation register bank sits behind an ``mf_clock_gate`` whose enable is the replica, ANDed
 with the bank's own condition where it has one, and ORed with the synchronized reset. The test enable of every gate is
-``scan_en``. A macro's read and write enables are wrapper registers behind the wrapper's gate, which also clocks the macro,
-so the replica reaches each SRAM port through that gate's enable. The input and enable registers, the reset synchronizers,
-the register port, the configuration registers and each band's host-access sequencer are clocked every cycle, so reset and
-register accesses work while ``adc_valid`` is low. The sequencer's own gates open on a host request, since a request can
-come in any cycle. Band outputs are valid only in enabled
-cycles (``b*_valid`` is the output register ANDed with the replica), so each symbol is transferred exactly once.
+``scan_en``. A macro's read and write enables are wrapper registers behind the wrapper's gate, and each macro clock pin
+has a port gate whose enable is the wrapper's enable term ANDed with that port's enable register (port clock gates), so the
+replica reaches each SRAM port through the enables of the wrapper's gate and of both port gates. The input and enable
+registers, the reset synchronizers, the register port, the configuration registers and each band's host-access sequencer
+are clocked every cycle, so reset and register accesses work while ``adc_valid`` is low. The sequencer's own gates open
+on a host request, since a request can come in any cycle. Band outputs are valid only in enabled cycles (``b*_valid`` is
+the output register ANDed with the replica), so each symbol is transferred exactly once.
 
 .. list-table::
    :header-rows: 1
@@ -376,12 +439,19 @@ Resets
 synchronously, because the kit's scan flops have no asynchronous reset. A reset clears every control register (start and
 valid flags, counters, state machines, configuration); datapath registers and macro contents are undefined after reset.
 
+The enable term of a register-file wrapper includes the reset, so the wrapper's gate stays open in a reset of the ``clk``
+domain. At the first reset edge a port whose pin enable is still set gets its edge, in a disabled cycle as well, and
+performs the read or write that its pin registers hold. The same edge clears both pin enables, so from then on both port
+gates stay closed and the macro sees no clock edge until an access is presented after the reset ends.
+
 Modes
 -----
 
 In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and both clocks come from the tester at 10 ns, timed
-together. Full scan uses 8 chains whose lengths differ by at most one flop. Each chain takes the flops of one eighth of the width,
-stitched by location after global placement. Once the clock tree is built, the flops between the ends of each chain are
+together. ``scan_en`` opens every clock gate, the port gates included, so both clock pins of every macro rise in every
+shift cycle, as the flops are clocked, and a macro reads or writes wherever the shifted pin enable is set. Full scan uses
+8 chains whose lengths differ by at most one flop. Each chain takes the flops of one eighth of the width, stitched by
+location after global placement. Once the clock tree is built, the flops between the ends of each chain are
 put in the tree's order, so that flops on one leaf buffer follow each other and leaves that share a parent follow each
 other. A shift path then spans little of the tree that its two flops do not share, which keeps the hold repair of the
 chains small. The ``reg_clk`` flops sit at the tail of one chain behind a lockup latch.

@@ -252,6 +252,147 @@ sign-off configuration, each entry with its reason:
   beyond every exponent.
 * The default arm of the band's host access sequencer, since no transition or reset gives its eighth state code.
 
+Register-file wrapper bench
+===========================
+
+The unit bench in ``tests/unit/sram`` checks the port clock gates of the register-file wrappers (specification, memories),
+which the top-level bench cannot see: a clock edge at an idle macro port changes nothing at the block's ports, and the
+sign-off command sets aside a mutant whose only change is at a RAM's pins while idle. It instantiates one wrapper for each
+set of parameters in the design, with the macro and clock gate models of ``tb/macros``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench instance
+     - Wrapper
+     - ``WIDTH``
+     - ``MASK_GROUPS``
+     - Design instances
+   * - ``u_overlap``
+     - ``mf_sram_64x64``
+     - 32
+     - 0
+     - ``u_input/u_overlap``
+   * - ``u_taps``
+     - ``mf_sram_64x64``
+     - 48
+     - 2
+     - ``u_band*/u_taps``
+   * - ``u_accumulator``
+     - ``mf_sram_64x64``
+     - 48
+     - 0
+     - ``u_band*/u_accum0``, ``u_accum1``
+   * - ``u_spectrum``
+     - ``mf_sram_128x64``
+     - 48
+     - 0
+     - ``u_band*/u_spectrum``, ``u_reorder/u_bank0``, ``u_bank1``
+
+Each wrapper gets 400,000 cycles of its own random traffic. Reads and writes come at densities that change from phase to
+phase, with random addresses, data and masks, and the write address equals the read address in about one cycle in eight.
+The enable is high in about four cycles of five, or one in eight in some phases. Reset pulses of 1 to 6 cycles and shift
+phases of 4 to 40 cycles with ``scan_en`` high come at random. The last cycles read every address back with the enable
+high.
+
+The bench counts every rising edge at the macro's ``rclk`` and ``wclk`` pins, glitches included, from one ``clk`` edge to
+the next. It keeps a reference of the pin registers, of the macro, which returns the old word to a read of the address
+written at the same edge, and of the read data register. From the first reset edge on, every cycle must give these edges,
+and the macro's ``ren_in`` and ``wen_in`` must equal the reference pin enables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Edges at ``rclk`` and at ``wclk``
+   * - enabled, ``func`` mode, out of reset
+     - one where the port's pin enable is set, else none
+   * - disabled
+     - none
+   * - first edge of a reset
+     - one where the port's pin enable is still set, else none
+   * - later cycles of a reset
+     - none
+   * - shift
+     - one
+
+The wrapper's ``read_data`` must equal the reference in every known bit after every edge. The bench prints each wrapper's
+counts by kind of cycle and ends with ``SRAM UNIT PASS`` only when every check held, and ``run.sh`` exits non-zero
+otherwise. ``sh tests/unit/sram/run.sh`` (``make unit-sram``) builds the bench with the simulator command that ``VERILATE``
+names, in ``build/unit/sram`` or ``BUILD_DIR``, and takes about a second. On commit a4aa554 it gave:
+
+.. list-table:: Register-file wrapper bench on commit a4aa554
+   :header-rows: 1
+
+   * - Instance
+     - Enabled cycles
+     - Reads and ``rclk`` edges
+     - Writes and ``wclk`` edges
+     - Disabled cycles
+     - First reset edges
+     - Later reset cycles
+     - Shift cycles
+     - Read and write of one address at one edge
+   * - ``u_overlap``
+     - 224,362
+     - 109,976
+     - 111,573
+     - 138,781
+     - 1,815
+     - 4,356
+     - 30,753
+     - 8,775
+   * - ``u_taps``
+     - 221,807
+     - 107,645
+     - 110,905
+     - 140,582
+     - 1,843
+     - 4,573
+     - 31,262
+     - 8,658
+   * - ``u_accumulator``
+     - 220,818
+     - 109,787
+     - 110,615
+     - 141,122
+     - 1,739
+     - 4,223
+     - 32,165
+     - 8,925
+   * - ``u_spectrum``
+     - 224,920
+     - 112,763
+     - 111,540
+     - 139,509
+     - 1,747
+     - 4,356
+     - 29,599
+     - 8,557
+
+In every instance the edges in enabled cycles equalled the pin reads and writes, none came with ``ren_in`` or ``wen_in``
+low, in a disabled cycle or after the first edge of a reset, every shift cycle gave one edge at each pin, and the read data
+matched in every compared cycle (400,068, and 400,132 for ``u_spectrum``).
+
+The bench was seen to fail on a bad input. ``sh tests/unit/sram/run.sh --corrupt`` writes copies of both wrappers into its
+build folder whose ``u_read_gate`` takes the wrapper's enable term alone, and runs the bench on them. The run ended with
+``SRAM UNIT FAIL`` (472,891 failed checks): ``rclk`` rose in every enabled and every reset cycle (``u_overlap``: 224,362
+edges for 109,976 reads, 114,386 of them with ``ren_in`` low), while the read data matched in every cycle, as they do at
+the block's ports. ``run.sh --wrappers DIR`` runs the bench on other copies of the wrappers, and these failed too:
+
+* the wrappers of commit 5e0ae9e, with one gate for the pin registers and both macro clocks, in the same way at both pins;
+* copies whose port gates lack the reset term, by 6,329 to 8,012 read data mismatches per instance, since an access still
+  held at the first edge of a reset in a disabled cycle was lost;
+* copies whose port gates lack the enable term, by 65,945 to 69,384 edges in disabled cycles at each pin and 66,544 to
+  71,107 mismatches per instance.
+
+On the same commit the band unit bench and the four-state reset simulation pass. The top-level bench's twelve runs, built
+by the simulator from ``tb/moira_fde_tb.f``, each end with ``BENCH PASS`` and print the same lines as on the wrappers of
+commit 5e0ae9e. The sign-off command's bench item was not run on this commit, as the command stopped on the checkout's two
+lists of open items. The bench runs without delays, so it does not check the enable's setup path or that ``rclk`` and
+``wclk`` reach a macro together. The old word returned to a read at the edge of a write to its address is the macro
+model's, in the order in which the simulator takes the two gated edges, and does not show what the kit's macro does.
+
 Checks of the layout
 ====================
 
