@@ -179,33 +179,30 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 
 # macro read and write enables
-# The wrapper registers ren_in and wen_in beside the macro, so a pin counts
-# as reached when every register that drives it and both macro clocks sit
-# behind one clock gate whose enable the replicas reach.
+# The wrapper registers ren_in and wen_in beside the macro, and each macro
+# port has its own clock gate, so a pin counts as reached when the gate of its
+# port's clock and the one gate behind which every register that drives it
+# sits both have an enable that the replicas reach.
 set macro_count 15
 set macros [get_cells -quiet -hier -filter "is_memory == 1"]
 set macro_reached {}
 set macro_direct 0
 foreach macro $macros {
   set name [get_full_name $macro]
-  set clock_gates [lsort -unique [lmap clock {rclk wclk} {
-    expr {[dict exists $gate_of $name/$clock] ? [dict get $gate_of $name/$clock] : "none"}}]]
-  set gate [lindex $clock_gates 0]
-  foreach pin {ren_in wen_in} {
+  foreach {pin clock} {ren_in rclk wen_in wclk} {
     lappend expected $name/$pin
     if {[dict exists $reached $name/$pin]} {
       incr macro_direct
       dict set macro_reached $name/$pin 1
       continue
     }
+    set port_gate [expr {[dict exists $gate_of $name/$clock] ? [dict get $gate_of $name/$clock] : "none"}]
     set drivers [names [get_fanin -to [get_pins $name/$pin] -flat -startpoints_only]]
-    set ok [expr {[llength $clock_gates] == 1 && $gate ne "none" && [llength $drivers] > 0
-      && [dict exists $reached $gate/ENA]}]
-    foreach driver $drivers {
-      if {![dict exists $gate_of $driver] || [dict get $gate_of $driver] ne $gate} {
-        set ok 0
-      }
-    }
+    set driver_gates [lsort -unique [lmap driver $drivers {
+      expr {[dict exists $gate_of $driver] ? [dict get $gate_of $driver] : "none"}}]]
+    set driver_gate [lindex $driver_gates 0]
+    set ok [expr {$port_gate ne "none" && [dict exists $reached $port_gate/ENA] && [llength $drivers] > 0
+      && [llength $driver_gates] == 1 && $driver_gate ne "none" && [dict exists $reached $driver_gate/ENA]}]
     if {$ok} {
       dict set macro_reached $name/$pin 1
     }
@@ -237,7 +234,7 @@ verdict enable $ok [format "%d of %d endpoints reached from %d replicas, %d of %
 detail "expected: $gate_count clock gate enables, [expr {2 * [llength $macros]}] macro enables,\
   $hold_mux hold multiplexer flops"
 detail "$host_gates clock gates of the host tap access open on a host request and are not expected"
-detail "macro enables reached through logic alone: $macro_direct, through the clock gate of the macro and its pin registers:\
+detail "macro enables reached through logic alone: $macro_direct, through the port's clock gate and that of its pin registers:\
   [expr {[dict size $macro_reached] - $macro_direct}]"
 detail "worst setup slack over every replica path [slack_text $replica_worst]"
 foreach endpoint $unreached {

@@ -64,6 +64,11 @@ namespace eval ::flow {
   variable clock_root_buffer BUFx12_ASAP7_75t_L
   variable clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
   variable macro_clock_buffer BUFx16f_ASAP7_75t_L
+  # register-file port gates: first tree level above the wrapper's gate, and
+  # the lead in ps at the fast corner that moves a macro's gates further up
+  variable macro_clock_level 1
+  variable macro_clock_lead 25
+  variable macro_clock_rounds 3
 
   # routing
   variable route_adjustment 0.25
