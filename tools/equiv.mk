@@ -1,9 +1,6 @@
 # equivalence of the final netlist with the RTL
 # Makefile includes this file after tools.mk. The synthesis run below needs
-# the libraries and sources that the Makefile exports. In an ECO
-# configuration (EQUIV_VIA_REFERENCE=1) the proof takes two steps: the RTL
-# against the reference netlist, guided by the stages of its synthesis, and
-# the reference netlist against the ECO netlist, gate for gate.
+# the libraries and sources that the Makefile exports.
 
 DESIGN ?= moira_fde
 BUILD ?= build/$(DESIGN)
@@ -18,7 +15,6 @@ EQUIV_WALL_S ?= 900
 EQUIV_LIBS ?= $(SLOW_LIBS) $(MACRO_LIBS)
 EQUIV_REF_LIBS ?= $(SYNTH_CELL_LIBS) $(MACRO_LIBS)
 EQUIV_SCAN_OUTPUT ?= scan_out
-EQUIV_VIA_REFERENCE ?=
 comma := ,
 
 # The checker refuses a path through a symbolic link (build/ is one), so the
@@ -29,10 +25,6 @@ EQUIV_STAGES := $(EQUIV_DIR)/synth/stages
 EQUIV_REF := $(EQUIV_DIR)/ref/$(DESIGN)_ref.v
 EQUIV_CANDIDATE := $(EQUIV_DIR)/netlist/$(DESIGN).v
 EQUIV_JOB := $(EQUIV_DIR)/job.yaml
-EQUIV_REFERENCE := $(EQUIV_DIR)/reference/$(DESIGN).v
-EQUIV_ECO_JOB := $(EQUIV_DIR)/eco_job.yaml
-# the RTL's partner in the first job: the final netlist, or the reference netlist of an ECO
-EQUIV_FIRST := $(if $(EQUIV_VIA_REFERENCE),reference,netlist)
 
 .PHONY: equiv equiv-stages equiv-ref equiv-netlist equiv-job
 
@@ -59,12 +51,8 @@ $(EQUIV_REF): $(RTL_FILES) tools/equiv.mk
 	@$(GATESYN) ref --top $(DESIGN) $(foreach lib,$(EQUIV_REF_LIBS),--lib $(lib)) --remove-port $(EQUIV_SCAN_OUTPUT) \
 	  --threads $(EQUIV_THREADS) --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
 
-# final netlist, and an ECO's reference netlist, with the scan outputs turned into inner wires
+# final netlist with the scan outputs turned into inner wires
 $(EQUIV_CANDIDATE): $(EQUIV_NETLIST) tools/equiv/drop_output.py
-	@mkdir -p $(@D)
-	python3 tools/equiv/drop_output.py $(EQUIV_SCAN_OUTPUT) $< $@
-
-$(EQUIV_REFERENCE): $(NETLIST) tools/equiv/drop_output.py
 	@mkdir -p $(@D)
 	python3 tools/equiv/drop_output.py $(EQUIV_SCAN_OUTPUT) $< $@
 
@@ -75,7 +63,7 @@ $(EQUIV_JOB): tools/equiv.mk
 	@mkdir -p $(@D)
 	@{ echo "input_paths:"; \
 	  echo "  - ['ref/$(DESIGN)_ref.v', 'ref/$(DESIGN)_ref.v.boxes']"; \
-	  echo "  - ['$(EQUIV_FIRST)/$(DESIGN).v', 'ref/$(DESIGN)_ref.v.boxes']"; \
+	  echo "  - ['netlist/$(DESIGN).v', 'ref/$(DESIGN)_ref.v.boxes']"; \
 	  echo "verilog_design1_top: '$(DESIGN)'"; \
 	  echo "verilog_design2_top: '$(DESIGN)'"; \
 	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
@@ -93,25 +81,6 @@ $(EQUIV_JOB): tools/equiv.mk
 	  echo "trace_vcd: 'difference.vcd'"; \
 	} > $@
 
-# second job of an ECO: the reference netlist against the ECO netlist, both
-# in cells of the libraries
-$(EQUIV_ECO_JOB): tools/equiv.mk
-	@mkdir -p $(@D)
-	@{ echo "input_paths: ['reference/$(DESIGN).v', 'netlist/$(DESIGN).v']"; \
-	  echo "verilog_design1_top: '$(DESIGN)'"; \
-	  echo "verilog_design2_top: '$(DESIGN)'"; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "clock: ['clk', 'reg_clk']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: 'eco_report.json'"; \
-	  echo "log_file: 'eco_eqcheck.log'"; \
-	  echo "trace_vcd: 'eco_difference.vcd'"; \
-	} > $@
-
 # the check itself
 # Only exit 0 is a pass: 1 is a difference, with its waves in
 # difference.vcd, and 2 is no answer within the budget.
@@ -119,8 +88,6 @@ equiv_run = cd $(EQUIV_DIR) && /usr/bin/time -f '%e s elapsed, %M kB peak' -o $(
   $(EQCHECK) --config $(2) > $(1).out 2>&1; \
   status=$$?; echo "$(3):"; grep -v 'is at work' $(1).out | tail -25 | cut -c1-400; cat $(1).time; exit $$status
 
-equiv: $(EQUIV_STAGES)/hints.lec $(EQUIV_REF) $(EQUIV_CANDIDATE) $(EQUIV_JOB) \
-  $(if $(EQUIV_VIA_REFERENCE),$(EQUIV_REFERENCE) $(EQUIV_ECO_JOB))
-	@rm -f $(EQUIV_DIR)/*difference.vcd $(EQUIV_DIR)/*report.json
-	@$(call equiv_run,eqcheck,job.yaml,$(if $(EQUIV_VIA_REFERENCE),the RTL against the reference netlist,the RTL against the final netlist))
-	@$(if $(EQUIV_VIA_REFERENCE),$(call equiv_run,eco_eqcheck,eco_job.yaml,the reference netlist against the ECO netlist))
+equiv: $(EQUIV_STAGES)/hints.lec $(EQUIV_REF) $(EQUIV_CANDIDATE) $(EQUIV_JOB)
+	@rm -f $(EQUIV_DIR)/difference.vcd $(EQUIV_DIR)/report.json
+	@$(call equiv_run,eqcheck,job.yaml,the RTL against the final netlist)

@@ -2,9 +2,8 @@
 # Makefile includes this file after tools.mk. Each corner is timed in a
 # session of its own, and the rule fails on a FAIL line, a failed session or
 # a report without its closing count of checks.
-# The paths follow the configuration that make was given. They are set, not
-# defaulted: make signoff runs release 1.1's checks in a make below release
-# 1.0's, whose exported paths would otherwise stand. A path given on make's
+# The paths are set, not defaulted, so that a make below another one takes
+# its own build folder's and not the exported ones. A path given on make's
 # command line still wins.
 
 TARGETS_DIR = $(BUILD)/targets
@@ -34,6 +33,8 @@ check-targets: $(FINAL_DB)
 
 # hold buffers by the path that they serve, at one corner a session; the
 # final layout and the parasitics beside it by default
+# The session fails when the macro class or the total is over its limit
+# (HOLD_LIMIT_MACRO, HOLD_LIMIT_TOTAL), after it has written the report.
 HOLD_DB ?= $(FINAL_DB)
 HOLD_SPEF ?=
 HOLD_CORNER ?= fast
@@ -42,7 +43,12 @@ HOLD_REPORT := $(HOLD_DIR)/$(if $(filter fast,$(HOLD_CORNER)),hold_buffers,hold_
 .PHONY: hold-classes
 hold-classes:
 	@mkdir -p $(HOLD_DIR)
-	@HOLD_CORNER=$(HOLD_CORNER) STAGE_DB=$(HOLD_DB) STAGE_SPEF=$(HOLD_SPEF) HOLD_DIR=$(HOLD_DIR) $(LAYPNR) -threads 2 \
+	@rm -f $(HOLD_REPORT)
+	@status=0; \
+	HOLD_CORNER=$(HOLD_CORNER) STAGE_DB=$(HOLD_DB) STAGE_SPEF=$(HOLD_SPEF) HOLD_DIR=$(HOLD_DIR) \
+	  HOLD_LIMIT_MACRO=$(HOLD_LIMIT_MACRO) HOLD_LIMIT_TOTAL=$(HOLD_LIMIT_TOTAL) $(LAYPNR) -threads 2 \
 	  -no_splash -no_init -exit -log $(HOLD_DIR)/hold_buffers_$(HOLD_CORNER).log scripts/hold_buffers.tcl > /dev/null \
-	  || { tail -20 $(HOLD_DIR)/hold_buffers_$(HOLD_CORNER).log; exit 1; }
-	@sed -n '3p;/^classes/,/^$$/p' $(HOLD_REPORT)
+	  || status=1; \
+	if [ -f $(HOLD_REPORT) ]; then sed -n '3p;/^classes/,/^$$/p;/^limits/,/^$$/p' $(HOLD_REPORT); \
+	else tail -20 $(HOLD_DIR)/hold_buffers_$(HOLD_CORNER).log; fi; \
+	exit $$status

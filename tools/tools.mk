@@ -40,13 +40,11 @@ $(ROUTE_DB): $(ROUTE_DIR)/inputs.sha
 	$(call layout,route,$(FLOW_BLOCK)/route.tcl) || { tail -30 $(@D)/route.log; exit 1; }
 	@cat $(@D)/timing_summary.rpt $(@D)/route.time
 
-# the final stage of release 1.0; an ECO configuration brings its own
-ifeq ($(ECO),)
-$(FINAL_DB): $(FINAL_DIR)/inputs.sha
+# hold repair on the extraction, and the final database, DEF, netlist and parasitics
+$(FINAL_DB) $(FINAL_DEF) $(FINAL_DIR)/$(DESIGN).v $(FINAL_SPEF) &: $(FINAL_DIR)/inputs.sha
 	@mkdir -p $(@D)
 	$(call layout,final,$(FLOW_BLOCK)/eco.tcl) || { tail -30 $(@D)/final.log; exit 1; }
 	@cat $(@D)/final.time
-endif
 
 # early static drop, fed at the bump sites
 $(IR_DIR)/ir.rpt: $(IR_DIR)/inputs.sha
