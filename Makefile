@@ -1,37 +1,8 @@
 DESIGN ?= moira_fde
 THREADS ?= 8
 
-# Release 1.1 is a functional ECO on release 1.0's routed database, in a
-# build folder of its own: ECO=eco1 selects it. Without ECO, make builds and
-# signs off release 1.0.
-ECO ?=
-RELEASE_BUILD := build/$(DESIGN)
-RELEASE_DB := $(RELEASE_BUILD)/final/$(DESIGN).odb
-ifeq ($(ECO),eco1)
-RELEASE := 1.1
-BUILD := build/$(DESIGN)_eco1
-ECO_SRC := $(BUILD)/src
-RTL_DIR := $(ECO_SRC)/rtl
-# the project's checks on the ECO layout: the patched reset simulation, and
-# the floorplan check against release 1.0's starting outline
-RESET_X_LIST = $(ECO_SRC)/tests/reset/reset_x.f
-CHECK_DB = $(FINAL_DB)
-CHECK_OUTLINE = $(RELEASE_BUILD)/floorplan/outline.rpt
-export RESET_X_LIST CHECK_OUTLINE
-# the equivalence check goes through the reference netlist
-EQUIV_VIA_REFERENCE := 1
-# the reference netlist: the patched RTL through the unchanged synthesis
-# script, its operators built as the release built them
-SYNTH_SCRIPT := tools/eco_synth.tcl
-RELEASE_CHOICES := $(BUILD)/like/choices.txt
-SYNTH_EXTRA_INPUTS := tools/eco_synth.tcl $(RELEASE_CHOICES)
-export SYNTH_LIKE := $(RELEASE_CHOICES)
-else ifeq ($(ECO),)
-RELEASE := 1.0
-else
-$(error ECO is eco1 or empty)
-endif
-export RELEASE
+# release 1.2: the whole flow again from the RTL, on release 1.0's outline and pins
+RELEASE := 1.2
 
 RTL_DIR ?= rtl
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -106,16 +77,15 @@ VIEWS := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_supply.v $(VIEW_MODEL
 export VIEWS_SDC FINAL_SPEF
 
 # sign-off
-SIGNOFF_NAME := $(DESIGN)$(if $(ECO),_$(ECO))
-SIGNOFF_CONFIG := signoff/$(SIGNOFF_NAME).toml
-SIGNOFF_DIR := build/signoff/$(SIGNOFF_NAME)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_DIR := build/signoff/$(DESIGN)
 EARLY_DIR := build/signoff/$(DESIGN).early
 SIGNOFF_CORES ?= 8
 
 BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(SDC_FLOW) $(wildcard $(FLOW_LIB)/*.tcl)
 
 .PHONY: all synth floorplan place clock route final gds views handoff check-views bumps picture picture-routed ir \
-  check-floorplan check-route ci-flow timing signoff early reset-x ci clean FORCE
+  check-floorplan check-route ci-flow timing signoff signoff-layouts frozen-start early reset-x ci clean FORCE
 all: place
 
 synth: $(NETLIST)
@@ -143,9 +113,8 @@ define stamp
 endef
 
 $(SYNTH_DIR)/inputs.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_EXTRA_INPUTS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
+	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
 
-ifeq ($(ECO),)
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/power.tcl $(FLOW_BLOCK)/scan.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
@@ -160,7 +129,6 @@ $(ROUTE_DIR)/inputs.sha: $(CLOCK_DB) FORCE
 
 $(FINAL_DIR)/inputs.sha: $(ROUTE_DB) FORCE
 	$(call stamp,$(ROUTE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/eco.tcl tools/tools.mk,$(DESIGN) $(THREADS))
-endif
 
 $(IR_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) scripts/ir_estimate.tcl tools/tools.mk,$(DESIGN) $(THREADS))
@@ -170,81 +138,6 @@ include tools/checks.mk
 include tools/equiv.mk
 include tools/targets.mk
 include tools/handoff.mk
-
-# release 1.1: the patched copy of the sources, the registers that the change
-# touches, their cones in the reference netlist, and the ECO stage
-ifeq ($(ECO),eco1)
-ECO_PATCH := eco/$(DESIGN)_eco1.patch
-RELEASE_SOURCES = $(shell git ls-files rtl tb model tests) design.json
-ECO_DIFF := $(BUILD)/diff/unproven.txt
-ECO_CONES := $(BUILD)/cones/cones.tcl
-export ECO_SRC
-
-$(BUILD)/src.sha: FORCE
-	$(call stamp,$(ECO_PATCH) $(RELEASE_SOURCES) scripts/eco_design.py,$(DESIGN))
-
-$(ECO_SRC)/applied: $(BUILD)/src.sha
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	@tar cf - $(RELEASE_SOURCES) | tar xf - -C $(ECO_SRC)
-	patch -s -p1 -d $(ECO_SRC) < $(ECO_PATCH)
-	python3 scripts/eco_design.py $(ECO_SRC)/design.json $(ECO_SRC) > $(BUILD)/design.json
-	touch $@
-
-$(SYNTH_DIR)/inputs.sha: $(ECO_SRC)/applied $(RELEASE_CHOICES)
-
-# the released netlist and database, from release 1.0's own build
-.PHONY: release-synth release-final eco-source
-release-synth:
-	$(MAKE) ECO= synth
-release-final:
-	$(MAKE) ECO= final
-$(RELEASE_BUILD)/synth/$(DESIGN).v: release-synth ;
-$(RELEASE_DB): release-final ;
-
-eco-source: $(ECO_SRC)/applied
-
-$(BUILD)/diff/inputs.sha: $(ECO_SRC)/applied FORCE
-	$(call stamp,$(sort $(wildcard rtl/*.sv)) $(sort $(wildcard $(ECO_SRC)/rtl/*.sv)) scripts/eco_rtl_diff.tcl $(MACRO_LIBS),$(DESIGN))
-
-$(ECO_DIFF): $(BUILD)/diff/inputs.sha
-	@mkdir -p $(@D)
-	DIFF_OLD_RTL="$(sort $(wildcard rtl/*.sv))" DIFF_NEW_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" \
-	  DIFF_BLACK_BOXES="$(MACRO_LIBS) $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib" DIFF_REPORT=$@.new \
-	  yosys -q -l $(@D)/diff.log -c scripts/eco_rtl_diff.tcl > /dev/null || { tail -20 $(@D)/diff.log; exit 1; }
-	mv $@.new $@
-	@grep -E 'unproven|proven and' $@
-
-$(ECO_CONES): $(NETLIST) $(ECO_DIFF) $(RELEASE_BUILD)/synth/$(DESIGN).v scripts/eco_cones.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_cones.py --reference $(NETLIST) --released $(RELEASE_BUILD)/synth/$(DESIGN).v \
-	  --unproven $(ECO_DIFF) --lef $(CELL_LEFS) $(MACRO_LEFS) --tcl $@ --summary $(@D)/cones.txt
-	@head -4 $(@D)/cones.txt
-
-$(FINAL_DIR)/inputs.sha: $(ECO_CONES) $(RELEASE_DB) FORCE
-	$(call stamp,$(ECO_CONES) $(RELEASE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/eco1.tcl tools/eco.mk,$(DESIGN) $(THREADS))
-
-include tools/eco.mk
-
-# clock-pin slew of the ECO layout: the new registers hang on leaves of the
-# release's tree, which no repair may touch, so their slew is checked here
-.PHONY: eco-clock-slew
-eco-clock-slew:
-	$(MAKE) clock-slew SLEW_DB=$(FINAL_DB) SLEW_SPEF=$(FINAL_SPEF) SLEW_DIR=$(CHECKS_DIR)
-	@grep -h -E 'over 60 ps|over the limit|violations' $(CHECKS_DIR)/clock_slew_typical.rpt $(CHECKS_DIR)/clock_slew_slow.rpt
-	@! grep -h -E 'over 60 ps: [1-9]|over the limit: [1-9]|violations: [1-9]' $(CHECKS_DIR)/clock_slew_typical.rpt \
-	  $(CHECKS_DIR)/clock_slew_slow.rpt > /dev/null || { echo "FAIL clock-pin slew or limits of the ECO layout"; exit 1; }
-
-# registers that the sign-off equivalence check leaves undecided must keep
-# release 1.0's fan-in cell for cell (signoff/pending)
-.PHONY: eco-same-cones
-eco-same-cones:
-	python3 scripts/eco_same_cones.py --eco $(FINAL_DIR)/$(DESIGN).v --release $(RELEASE_BUILD)/final/$(DESIGN).v \
-	  --registers $(SIGNOFF_DIR)/equiv/points.txt --lef $(CELL_LEFS) $(MACRO_LEFS) > $(FINAL_DIR)/same_cones.rpt \
-	  || { tail -5 $(FINAL_DIR)/same_cones.rpt; exit 1; }
-	@tail -1 $(FINAL_DIR)/same_cones.rpt
-
-endif
 
 # GDS of the final layout, the cells' own layouts merged in
 # The register files ship no layout, so their cells stay empty.
@@ -265,18 +158,13 @@ $(VIEWS_SDC): $(SDC_FUNC)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN)_supply.v $(notdir $(VIEW_MODELS)))
 HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
-# the reference model of the release: release 1.1's is the patched copy's, which adds the register model
-HANDOFF_MODEL_FILES := $(notdir $(wildcard model/mfmodel/*.py)) $(if $(ECO),registers.py)
+HANDOFF_MODEL_FILES := $(notdir $(wildcard model/mfmodel/*.py))
 HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/model/mfmodel/,$(HANDOFF_MODEL_FILES))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef README.txt) \
   $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MODEL)
-# make handoff builds release 1.1's folder, make handoff-1.0 release 1.0's
-.PHONY: handoff-folder handoff-1.0
-handoff:
-	$(MAKE) ECO=eco1 handoff-folder
-handoff-1.0:
-	$(MAKE) ECO= handoff-folder
-handoff-folder: $(HANDOFF_DIR)/MANIFEST.txt
+# release 1.2's folder; make release-1.1 RELEASE_GOALS=handoff builds an earlier release's
+.PHONY: handoff-folder
+handoff handoff-folder: $(HANDOFF_DIR)/MANIFEST.txt
 
 $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
@@ -290,9 +178,9 @@ $(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_MODEL): $(HANDOFF_DIR)/model/mfmodel/%: $(if $(ECO),$(ECO_SRC)/applied)
+$(HANDOFF_MODEL): $(HANDOFF_DIR)/model/mfmodel/%: model/mfmodel/%
 	@mkdir -p $(@D)
-	cp $(if $(ECO),$(ECO_SRC)/)model/mfmodel/$* $@
+	cp $< $@
 
 # each SDC is read back in the layout tool on the routed netlist, and any message fails it
 $(HANDOFF_SDC): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/% $(HANDOFF_DIR)/$(DESIGN).v scripts/sdc_readback.tcl
@@ -321,63 +209,95 @@ check-views:
 # past releases, each built from its release commit (doc/release_notes.rst) in
 # a worktree of its own under build/releases: make release-1.1 signs both
 # releases off again and gives their power at SS and FF
+# A release builds with its own Makefile's settings alone: every variable
+# that this Makefile sets or was given on its command line stays out of the
+# release's environment, but the thread counts.
 RELEASE_COMMIT_1.0 := 1074a3c
 RELEASE_COMMIT_1.1 := 232a391
 RELEASE_GOALS_1.0 := final
 RELEASE_GOALS_1.1 := signoff power-corners "ECO=eco1 power-corners"
+release_env = env -u MAKEFLAGS -u MFLAGS \
+  $(foreach variable,$(filter-out THREADS SIGNOFF_CORES SHELL,$(.VARIABLES)),$(if $(filter-out default automatic environment,$(origin $(variable))),-u $(variable))) \
+  THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 .PHONY: release-1.0 release-1.1
 release-1.0 release-1.1: release-%:
-	scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
+	@echo "scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*)) (THREADS=$(THREADS))"
+	@$(release_env) scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
+
+# release 1.0's final layout, whose outline, pins and pin order release 1.2 keeps
+FROZEN_START := build/releases/1.0/build/$(DESIGN)/final/$(DESIGN).def
+frozen-start:
+	$(MAKE) release-1.0 RELEASE_GOALS=final
+	@test -s $(FROZEN_START) || { echo "release 1.0's build left no $(FROZEN_START)"; exit 1; }
 
 # sign-off on the final layout, and its early checks on the placed one
-# make signoff signs off both releases, each with every project check;
-# signoff-one does the configuration that ECO selects. The project's own
-# checks run after the command whatever its verdict, and the target fails if
-# any of them fails. SIGNOFF_FLAGS=--record renews the recorded figures.
+# make signoff builds release 1.0's frozen start and release 1.2 to GDS side
+# by side, and fails if either build fails. The command and then every
+# project check run with -k, so each check runs whatever the verdict before
+# it, and the target fails if any of them fails. SIGNOFF_FLAGS=--record
+# renews the recorded figures.
 SIGNOFF_FLAGS ?=
-SIGNOFF_CHECKS := reset-x equiv check-targets handoff-folder check-views scan-shift $(if $(ECO),check-floorplan eco-clock-slew eco-same-cones)
-.PHONY: signoff-one
+SIGNOFF_CHECKS := reset-x equiv check-targets hold-classes handoff-folder check-views scan-shift check-floorplan power-corners
+.PHONY: signoff-run
 signoff:
-	@status=0; \
-	$(MAKE) ECO= signoff-one || status=1; \
-	$(MAKE) ECO=eco1 signoff-one || status=1; \
-	exit $$status
+	$(MAKE) -j2 -k signoff-layouts
+	$(MAKE) -j1 -k signoff-run $(SIGNOFF_CHECKS)
 
-signoff-one: final
-	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) $$check || { echo "FAIL $$check (release $(RELEASE))"; status=1; }; \
-	done; \
-	exit $$status
+signoff-layouts: frozen-start final
 
-# power of the signed-off layout at the slow and fast corners, with the same workload
-.PHONY: power-corners
-power-corners:
-	@for corner in SS FF; do \
-	  log=$(SIGNOFF_DIR).power_$$corner.log; \
-	  signoff run $(SIGNOFF_CONFIG) -j 4 --only power -D power_corner=$$corner --out $(SIGNOFF_DIR).power_$$corner \
-	    > $$log 2>&1 || { tail -5 $$log; exit 1; }; \
-	  grep -E '^(PASS|FAIL)  power|power_mw' $$log || { echo "no power figure in $$log"; exit 1; }; \
-	done
+signoff-run: final
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
+
+# hold buffers of release 1.2 at the fast corner: the macro class and all of them
+HOLD_LIMIT_MACRO := 100
+HOLD_LIMIT_TOTAL := 1300
+
+# power of the final layout at the slow and fast corners, with the same
+# workload, against release 1.1's
+# release 1.1's figures in mW, from the sign-off power item in the release-1.1 rebuild
+POWER_LIMIT_SS := 150.1
+POWER_LIMIT_FF := 173.9
+.PHONY: power-corners power-SS power-FF power-limit-SS power-limit-FF
+power-corners: power-SS power-FF
+power-SS power-FF: power-%:
+	@mkdir -p $(dir $(SIGNOFF_DIR))
+	signoff run $(SIGNOFF_CONFIG) -j 4 --only power -D power_corner=$* --out $(SIGNOFF_DIR).power_$* \
+	  > $(SIGNOFF_DIR).power_$*.log 2>&1 || { tail -5 $(SIGNOFF_DIR).power_$*.log; exit 1; }
+	$(MAKE) --no-print-directory power-limit-$*
+
+# the figure of a corner's power item, from its log, against the limit; a
+# log without the figure fails
+power-limit-SS power-limit-FF: power-limit-%:
+	@log=$(SIGNOFF_DIR).power_$*.log; \
+	grep -E '^(PASS|FAIL) +power' $$log; \
+	figure=$$(sed -n 's/^figures:.* power_mw=\([^ ]*\).*/\1/p' $$log | tail -n 1); \
+	if ! echo "$$figure" | grep -Eq '^[0-9]+(\.[0-9]+)?([eE][+-]?[0-9]+)?$$'; then \
+	  echo "FAIL power at $*: no power_mw figure in $$log"; exit 1; \
+	fi; \
+	if awk -v figure=$$figure -v limit=$(POWER_LIMIT_$*) 'BEGIN { exit !(figure > limit) }'; then \
+	  echo "FAIL power at $*: $$figure mW, over release 1.1's $(POWER_LIMIT_$*) mW"; exit 1; \
+	fi; \
+	echo "pass power at $*: $$figure mW, within release 1.1's $(POWER_LIMIT_$*) mW"
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(PLACE_DEF) --out $(EARLY_DIR)
 
-# what CI runs: the flow through detailed routing and the target checks
+# what CI runs: the flow through detailed routing and the final stage, with
+# the floorplan and scan check on the placed design and the route check
 ci-flow: check-floorplan check-route
 
 # four-state simulation of the control outputs after each reset
 reset-x:
 	BUILD_DIR=$(BUILD)/reset_x tests/reset/run.sh
 
-# unit benches and the scan shift of the routed netlist in the simulator
-# UNIT_OPTIONS=--corrupt runs a bench on its bad input, which must fail.
-.PHONY: unit-fft unit-frontend unit-band unit-lanes scan-shift
+# unit benches and the scan shift of the routed netlist in the simulator, each
+# in the build folder; UNIT_OPTIONS=--corrupt runs a bench on its bad input,
+# which must fail
+.PHONY: unit-fft unit-frontend unit-band unit-lanes unit-sram scan-shift
 unit-fft:
-	$(MAKE) -f tests/unit/fft/Makefile test
-unit-frontend unit-band unit-lanes:
-	sh tests/unit/$(@:unit-%=%)/run.sh $(UNIT_OPTIONS)
+	$(MAKE) -f tests/unit/fft/Makefile test OUT=$(abspath $(BUILD))/unit/fft
+unit-frontend unit-band unit-lanes unit-sram:
+	BUILD_DIR=$(abspath $(BUILD))/unit/$(@:unit-%=%) sh tests/unit/$(@:unit-%=%)/run.sh $(UNIT_OPTIONS)
 scan-shift: $(FINAL_DB)
 	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_BUILD=$(BUILD)/scan_shift sh tests/scan/run.sh
 
@@ -389,18 +309,6 @@ ci:
 $(PICTURE): $(PLACE_DEF) scripts/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE=$@ openroad -exit -no_splash -no_init scripts/picture.tcl > $(PLACE_DIR)/picture.log 2>&1
-
-# picture of release 1.1's layout with the cells that the ECO added
-ECO_PICTURE ?= doc/images/$(DESIGN)_eco1_added.png
-.PHONY: picture-eco
-picture-eco:
-	$(MAKE) ECO=eco1 $(ECO_PICTURE)
-ifeq ($(ECO),eco1)
-$(ECO_PICTURE): $(FINAL_DB) scripts/picture_routed.py
-	@mkdir -p $(@D)
-	klayout -zz -r scripts/picture_routed.py -rd def=$(FINAL_DEF) -rd lefs="$(CELL_LEFS) $(MACRO_LEFS)" -rd picture=$@ \
-	  -rd added=$(FINAL_DIR)/eco_cells.txt
-endif
 
 # picture of the final layout, cells coloured by unit
 $(ROUTED_PICTURE): $(FINAL_DB) scripts/picture_routed.py
