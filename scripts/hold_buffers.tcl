@@ -14,6 +14,16 @@ if {![file exists $stage_db]} {
   error "hold_buffers: no database $stage_db"
 }
 
+# limits on the macro class and on all hold buffers
+set limits {}
+foreach {name variable} {macro HOLD_LIMIT_MACRO total HOLD_LIMIT_TOTAL} {
+  set limit [flow_env $variable]
+  if {![string is integer -strict $limit]} {
+    error "hold_buffers: no limit in $variable"
+  }
+  dict set limits $name $limit
+}
+
 # parasitics beside the database, unless named
 set spef [flow_env STAGE_SPEF]
 if {$spef eq "" && [file exists [file rootname $stage_db].spef]} {
@@ -719,7 +729,24 @@ foreach shift {0 10 20 30 40 50 60 80} {
 }
 puts $report [string trimright $line ,]
 
+set over {}
+puts $report ""
+puts $report "limits"
+foreach {name count} [list macro [llength [dict get $members macro]] total [dict size $hold_names]] {
+  set limit [dict get $limits $name]
+  set verdict [expr {$count > $limit ? "FAIL" : "pass"}]
+  set line [format "  %-4s %-6s %5d hold buffers, limit %d" $verdict $name $count $limit]
+  puts $report $line
+  flow_log [string trim $line]
+  if {$count > $limit} {
+    lappend over "$name $count > $limit"
+  }
+}
+
 close $report
 file rename -force $list_file.new $list_file
 file rename -force $report_file.new $report_file
 flow_log "report: $report_file"
+if {[llength $over]} {
+  error "hold_buffers: over the limit: [join $over {, }]"
+}
