@@ -22,7 +22,7 @@ report_worst_slack -min > $out/routed_hold.rpt
 set state [flow_snapshot $block]
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::flow::hold_margin
+repair_timing -hold -hold_margin $::flow::hold_margin {*}$::flow::final_hold_options
 repair_design -slew_margin $::flow::slew_margin -cap_margin $::flow::cap_margin
 flow_place_changed $block $state
 set changed [flow_changed_insts $block $state]

@@ -56,6 +56,8 @@ namespace eval ::flow {
   variable place_density 0.68
   variable setup_margin 10
   variable hold_margin 5
+  # options of the final hold repair that only the layout tool takes, set by its hook
+  variable final_hold_options {}
   # percent of the slew and load limits kept in hand by every design repair
   variable slew_margin 20
   variable cap_margin 10
