@@ -308,3 +308,69 @@ and the release 1.0 final DEF by hand and simulated nothing. V-1 was found later
        built, and its figures across register accesses stay one cycle per phase short on the RTL.
      - the sign-off command's bench and gate-level simulations in run r19: the RTL, the reference netlist and the routed
        netlist take the same number of cycles in each of the 12 runs (20,810 in ``workload``, 351,507 in ``status``)
+
+Release 1.2 change
+==================
+
+Release 1.2 gives each register-file port its own clock gate, adds spare cells and builds release 1.1's function again
+from the RTL on release 1.0's outline and pins. The plan of the change was read against the requirements, the earlier
+findings, the wrappers, the clock stage, the scan and floorplan checks, the sign-off configurations and the macro and
+gate views. Four findings were shown with a failing case and fixed in the plan, and a fifth candidate did not hold when
+worked through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-21
+     - Port gates alone give the macros no clock lead, and the clock stage undoes them. The stage took the gate on each
+       macro's ``wclk``, disconnected both clock pins and hung them on one buffer from that gate, so ``rclk`` of a tap
+       macro, which reads in every enabled cycle, would follow the write gate and miss the reads of two blocks in three.
+       Rewired pin by pin, each port gate (an ICGx1, about 200 ps of rise into the 25 fF pin against the 60 ps slew limit)
+       still needs a buffer, and on the tree level of the wrapper's gate the macros are clocked with their pin registers
+       again, as in run r12 (eight macros 2 to 7 ps late, 993 hold buffers).
+     - serious
+     - The clock stage connects each macro clock pin to its own port gate through a buffer of its own, and hangs both
+       gates of a macro on one tree node above the wrapper's gate, moved further up until the macro leads its pin
+       registers by the lead that the specification derives (clock trees). The stage reports the lead per macro, and the
+       setup cost of the lead on the enable paths into the port gates is part of the derivation.
+     - the equivalence checker on the routed netlist (``make equiv``), the locked bench on the final netlist (sign-off
+       ``gatesim``), ``make hold-classes`` with its bounds, ``make check-targets`` on the 30 port gates and the clock
+       stage's lead report, in the run of record of release 1.2
+   * - DR-22
+     - Spare scan flops off the chains fail the scan checks: eight spare scan flops make the floorplan check's scan
+       balance count eight flops more than the chains hold, and the chain tracer reports them on no chain, so CI and
+       ``make signoff`` fail.
+     - serious
+     - The specification chooses the spare flops and how both scan scripts count them apart by the ``spare_`` prefix
+       (spare cells). Any other flop off the chains still fails both.
+     - the floorplan check and the scan shift simulation on the final layout, each seen to fail on one non-spare flop left
+       off a chain (verification, spare cells)
+   * - DR-23
+     - Power at SS and FF is judged nowhere and has no release 1.1 baseline: a whole run computes power only at TT,
+       ``make power-corners`` runs the power item alone so no goal sees its figures, and release 1.1 has only a TT figure
+       (158.4 mW), while 150.1 and 173.9 mW at SS and FF are release 1.0's.
+     - serious
+     - The rebuild of release 1.1 from its release commit also runs the power corners, which gives the baselines, and
+       release 1.2's power corners step in ``make signoff`` fails when a corner exceeds release 1.1's figure.
+     - run r22 (the baselines); ``make signoff`` with its power corners step in the run of record of release 1.2
+   * - DR-24
+     - A past release rebuilt in a worktree cannot repeat its lock verdict: release 1.1's commit holds release 1.0's
+       bench in ``tb/``, the locked bench is release 1.1's, and from a worktree under ``build/`` the lock folder is not
+       found, so the ``lock`` item cannot give r21's result in either configuration.
+     - minor
+     - The rebuild's record states that ``lock`` differs and why, and compares every other item and figure with r21.
+     - run r22
+   * - Minor
+     - A mutant that holds a port gate open adds only idle macro clock edges. The read data and every port stay the
+       same, so the locked top-level bench cannot see it.
+     - minor
+     - The wrapper's unit bench counts ``rclk`` and ``wclk`` edges against reads and writes in enabled, disabled, reset
+       and shift cycles. Such a survivor of the sign-off command's mutants is listed in the verification document with
+       its reason.
+     - ``tests/unit/sram`` (fails on a read gate enabled by the wrapper's enable term alone)
