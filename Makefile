@@ -82,7 +82,8 @@ SIGNOFF_DIR := build/signoff/$(DESIGN)
 EARLY_DIR := build/signoff/$(DESIGN).early
 SIGNOFF_CORES ?= 8
 
-BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(SDC_FLOW) $(wildcard $(FLOW_LIB)/*.tcl)
+# every layout stage reads the setup, the library and the layout tool's hooks
+BLOCK_SETUP := $(FLOW_BLOCK)/setup.tcl $(SDC_FLOW) $(wildcard $(FLOW_LIB)/*.tcl) $(wildcard tools/hooks/*.tcl)
 
 .PHONY: all synth floorplan place clock route final gds views handoff check-views bumps picture picture-routed ir \
   check-floorplan check-route ci-flow timing signoff signoff-layouts frozen-start early reset-x ci clean FORCE
