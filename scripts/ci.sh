@@ -27,12 +27,7 @@ simulations() {
   step unit-frontend make unit-frontend BUILD="$build"
   step unit-band make unit-band BUILD="$build"
   step unit-lanes make unit-lanes BUILD="$build"
-  # the register-file wrapper bench joins once it is in the tree
-  if [ -f tests/unit/sram/run.sh ]; then
-    step unit-sram make unit-sram BUILD="$build"
-  else
-    echo "skip unit-sram: no tests/unit/sram/run.sh" >> "$logs/results"
-  fi
+  step unit-sram make unit-sram BUILD="$build"
   step reset-x make reset-x BUILD="$build"
 }
 
