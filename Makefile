@@ -38,7 +38,10 @@ SLOW_LIBS := $(SYNTH_CELL_LIBS) $(call cell_libs,SLVT,SS)
 TYPICAL_LIBS := $(call cell_libs,RVT,TT) $(call cell_libs,LVT,TT) $(call cell_libs,SLVT,TT)
 FAST_LIBS := $(call cell_libs,RVT,FF) $(call cell_libs,LVT,FF) $(call cell_libs,SLVT,FF)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICGx*DC* DFFHQx4* DFFLQx4* DFFASRHQN*
-SYNTH_EFFORT ?= medium
+# Release 1.1's function drew the synthesized cells anew and came out 2.2% larger
+# at medium effort, 64.2% of the frozen core at the start; high effort keeps the
+# better of two builds and gives 62.6%.
+SYNTH_EFFORT ?= high
 
 export SYNTH_CELL_LIBS SLOW_LIBS TYPICAL_LIBS FAST_LIBS TECH_LEF CELL_LEFS MACRO_LIBS MACRO_LEFS DONT_USE_CELLS SYNTH_EFFORT
 export SYNTH_MACRO_LIBS := $(MACRO_LIBS)
