@@ -19,3 +19,10 @@ gds = "build/moira_fde/final/moira_fde.gds"
 start = "build/releases/1.0/build/moira_fde/final/moira_fde.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "Release 1.2 is a respin from the RTL on release 1.0's outline, pins and pin order, so that the LEF abstract that chip integration holds stays valid."
+
+# func power at TT: the specification's estimate of 125.4 mW with port clock
+# gates (register files, power of the port clock gates) plus 3%, which also
+# keeps it under release 1.1's 158.4 mW
+[[goal]]
+figure = "power_mw"
+max = 129.2
