@@ -258,9 +258,10 @@ HOLD_LIMIT_TOTAL := 1300
 
 # power of the final layout at the slow and fast corners, with the same
 # workload, against release 1.1's
-# release 1.1's figures in mW, from the sign-off power item in the release-1.1 rebuild
-POWER_LIMIT_SS := 150.1
-POWER_LIMIT_FF := 173.9
+# release 1.1's figures in mW, from the sign-off power item in its rebuild by
+# make release-1.1 (run r22)
+POWER_LIMIT_SS := 150.14
+POWER_LIMIT_FF := 173.99
 .PHONY: power-corners power-SS power-FF power-limit-SS power-limit-FF
 power-corners: power-SS power-FF
 power-SS power-FF: power-%:
