@@ -34,6 +34,7 @@ r18    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r19    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r20    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r21    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r22    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -101,3 +102,7 @@ The records:
   held tap sweeps at waits of 44 and 45 in release 1.1's bench, so that the
   tightness check for taps rests on six trials. The README's figures come
   from this run.
+- ``r22_release_1_1_rebuild.rst``: release 1.1 rebuilt by ``make release-1.1``
+  from its release commit in a worktree, with r21's figures but for the
+  ``lock`` item, and the power of both releases at SS and FF, the baselines
+  of release 1.2's power corners step.
