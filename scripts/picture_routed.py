@@ -1,6 +1,4 @@
-# Run as: klayout -zz -r scripts/picture_routed.py -rd def=D -rd lefs="LEF..." -rd picture=PNG [-rd added=LIST]
-# With added (an ECO's cell list, lines "added NAME"), the release's cells
-# are grey and the added ones drawn over them, each at least 2 um wide.
+# Run as: klayout -zz -r scripts/picture_routed.py -rd def=D -rd lefs="LEF..." -rd picture=PNG
 import os
 import re
 import sys
@@ -18,16 +16,6 @@ def fail(message):
 
 names = ["def", "lefs", "picture"]
 args = {name: globals().get(name, "") for name in names}
-added_file = globals().get("added", "")
-added_names = set()
-if added_file:
-    with open(added_file) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) == 2 and words[0] == "added":
-                added_names.add(words[1].replace("\\", ""))
-    if not added_names:
-        fail(f"no added cells in {added_file}")
 missing = [name for name in names if not args[name]]
 if missing:
     fail(f"missing {', '.join(missing)}")
@@ -116,9 +104,6 @@ with open(args["def"]) as handle:
             if master in blocks:
                 macros.append((name.replace("\\", ""), box))
                 continue
-            if name.replace("\\", "") in added_names:
-                boxes.setdefault("added", []).append(box)
-                continue
             boxes.setdefault(unit_of(name), []).append(box)
         elif section == "PINS":
             start = pin_start.match(line)
@@ -137,12 +122,6 @@ for unit, color in units:
         fail(f"no cells of {unit}")
 if not macros or not pins:
     fail(f"{len(macros)} macros and {len(pins)} pins found")
-if added_names and len(boxes.get("added", [])) != len(added_names):
-    fail(f"{len(boxes.get('added', []))} of {len(added_names)} added cells found in the DEF")
-if added_names:
-    grey = 0xD0D0D0
-    units = [(unit, grey) for unit, _ in units]
-    top_level = (top_level[0], grey)
 
 layout = db.Layout()
 layout.dbu = 1.0 / dbu_per_micron
@@ -251,26 +230,14 @@ for (side, row), entries in rows.items():
         label(group, left, y, text_height, anchor="left")
         right = left + width
 
-# cells that the ECO added, over the rest
-legend = [(unit, unit) for unit, _ in units + [top_level]]
-if added_names:
-    layers["added"] = layout.layer(30, 0)
-    region = db.Region()
-    for box in boxes["added"]:
-        centre = box.center()
-        half = max(box.width(), 2 * um) // 2
-        region.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
-    cell.shapes(layers["added"]).insert(region.merged())
-    legend = [("release 1.0", top_level[0]), (f"added by the ECO ({len(added_names)} cells, drawn 2 um wide)", "added")]
-
 # legend below the die, five entries a row
 legend_top = die.bottom - 17 * um
 column = die.width() / 5
-for index, (text, key) in enumerate(legend):
-    x = die.left + (index % 5) * column * (2.5 if added_names else 1)
+for index, (unit, color) in enumerate(units + [top_level]):
+    x = die.left + (index % 5) * column
     y = legend_top - (index // 5) * 5 * um
-    cell.shapes(layers[key]).insert(db.Box(round(x), round(y - 1.5 * um), round(x + 3 * um), round(y + 1.5 * um)))
-    label(text, x + 4.5 * um, y, text_height, anchor="left")
+    cell.shapes(layers[unit]).insert(db.Box(round(x), round(y - 1.5 * um), round(x + 3 * um), round(y + 1.5 * um)))
+    label(unit, x + 4.5 * um, y, text_height, anchor="left")
 
 # drawing
 view = lay.LayoutView()
@@ -296,8 +263,6 @@ def show(layer, fill, frame, width=1, hollow=False):
 
 for unit, color in units + [top_level]:
     show(layers[unit], color, color, 0)
-if added_names:
-    show(layers["added"], 0xD62728, 0xD62728, 0)
 show(macro_layer, macro_fill, ink, 2)
 show(die_layer, ink, ink, 1, hollow=True)
 show(ink_layer, ink, ink, 0)
