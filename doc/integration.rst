@@ -3,16 +3,28 @@ Moira-FDE integration
 =====================
 
 Moira-FDE is delivered as one flat hard block, ``moira_fde``, built with two adaptation lanes. The chip places four of them,
-one per lane, between the ADC rate-matching FIFO on the west and the demapper and FEC on the east. This document lists what
-the chip receives and what it must provide. The ports and registers are specified in the interface document. Every figure
-below comes from the clean-checkout sign-off run r13 of commit 1074a3c (``runs/``), unless another run is named.
+one per lane, between the ADC rate-matching FIFO on the west and the demapper and FEC on the east. This document gives what
+release 1.2 hands to the chip and what the chip must provide. The ports and registers are specified in the interface
+document. Every figure names the run that made it.
+
+Release 1.2 is built again from the RTL, which now carries release 1.1's function. It adds a clock gate for each
+register-file port (specification, port clock gates), hangs those gates on an earlier node of the clock tree so that each
+macro is clocked ahead of its pin registers, and adds spare cells. It is synthesized at high effort, and its sign-off
+holds its power to a goal at TT and to release 1.1's figures at SS and FF (power). Its register map is release 1.1's, and
+``ID`` reads 0x4D460102 as in release 1.1.
+
+The outline (a die of 251.424 x 127.980 um), the ports, the pins and their order are those of releases 1.0 and 1.1. The
+sign-off configuration holds release 1.2's ports, pins, pin order and outline to release 1.0's final layout, and ``make
+check-views`` holds every LEF pin to its floorplan edge and layer and the LEF size to the frozen die. The power grid is
+built by the same script as in both earlier releases. The chip can therefore drop release 1.2 into its floorplan with the
+LEF abstract that it holds. The netlist, placement, clock tree and timing models are new.
 
 Views
 =====
 
-``make handoff`` builds every view from the final database of the signed-off flow into ``build/moira_fde/handoff``, with a
-manifest that gives each file's size, its SHA-256 and the commit that built it, and a ``README.txt`` that repeats the points
-below. ``make check-views`` holds the views against each other, the floorplan and the port budgets.
+``make handoff`` builds every view of release 1.2 from the final database into ``build/moira_fde/handoff``, with a
+manifest that gives each file's size, its SHA-256, the release and the commit that built it, and a ``README.txt`` that
+repeats the points below. ``make check-views`` holds the views against each other, the floorplan and the port budgets.
 
 .. list-table::
    :header-rows: 1
@@ -47,13 +59,16 @@ below. ``make check-views`` holds the views against each other, the floorplan an
      - ``moira_fde_<mode>_<corner>.sdc``
      - the ``func`` and ``shift`` constraints at the ports, resolved for each corner, since the port delays count from a
        clock arrival that differs by corner. They name only ports and clocks. The register files' derates and the shift
-       mode's hold exceptions between the two clocks' registers act inside the block and are left out. Each file was read
-       back on the routed netlist without a message.
+       mode's hold exceptions between the two clocks' registers act inside the block and are left out. Each file is read
+       back on the routed netlist, and any message fails the build.
+   * - Spare cells
+     - ``spare_cells.txt``
+     - every spare cell by kind and location (spare cells)
    * - Reference model
      - ``model/mfmodel``
      - the bit-exact Python model of the block, which needs NumPy
 
-No timing model was written for the ``shift`` mode. The ``func`` models carry the arcs of ``scan_in`` and ``scan_out`` but
+No timing model is written for the ``shift`` mode. The ``func`` models carry the arcs of ``scan_in`` and ``scan_out`` but
 none of ``scan_en``, which ``func`` holds at 0. The chip must time the ports with its own drivers and loads, apply its own
 derates to the clock-to-output arcs, and balance its clock tree against the models' clock insertion.
 
@@ -63,35 +78,63 @@ Clocks and timing budgets
 ``clk`` runs at 709 ps with 21 ps of setup and 8 ps of hold uncertainty, and ``reg_clk`` at 5 ns, asynchronous to it. The
 block's port budgets count from the mean clock arrival at its registers. The chip's tree must therefore reach the block's
 clock pin earlier than the FIFO's and the demapper's registers by the block's mean arrival, so that the block's registers
-are clocked with theirs. The insertion delays below are the models' clock-tree arcs at the fastest input edge, and the mean
-arrival is that of the views' sessions at an ideal edge.
+are clocked with theirs.
+
+In release 1.2 the two port gates of each register file hang on a node of the ``clk`` tree above the wrapper's own gate,
+each with a buffer of its own beside the macro's clock pins, so that each macro is clocked before its pin registers.
+Release 1.0 clocked eight of the fifteen macros with them. The shortest paths of the ``clk`` tree therefore change, and the
+models' insertion delays and mean arrival differ from those of releases 1.0 and 1.1. The insertion delays below are the
+models' clock-tree arcs at the fastest input edge, and the mean arrival is that of the views' sessions at an ideal edge.
+Release 1.1's tree and models are release 1.0's, whose ``clk`` latency at SS moved from 266.5 to 266.7 ps (run r21).
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Release
+     - Corner
      - ``clk`` tree, min to max (ps)
      - ``clk`` mean arrival (ps)
      - ``reg_clk`` tree, min to max (ps)
      - ``reg_clk`` mean arrival (ps)
-   * - SS, 0.63 V, 100 C
+   * - 1.0 (run r13)
+     - SS, 0.63 V, 100 C
      - 224 to 308
      - 240
      - 57 to 60
      - 59
-   * - TT
+   * - 1.0 (run r13)
+     - TT
      - 163 to 218
      - 178
      - 43 to 46
      - 44
-   * - FF
+   * - 1.0 (run r13)
+     - FF
      - 128 to 172
      - 142
      - 35 to 37
      - 36
+   * - 1.2, to be filled
+     - SS, 0.63 V, 100 C
+     - run r23
+     - run r23
+     - run r23
+     - run r23
+   * - 1.2, to be filled
+     - TT
+     - run r23
+     - run r23
+     - run r23
+     - run r23
+   * - 1.2, to be filled
+     - FF
+     - run r23
+     - run r23
+     - run r23
+     - run r23
 
-The spread of ``clk`` over the block's registers comes from its gated branches (73.1 ps of skew at SS), while the
-registers at the ports lie within 8.3 ps of the mean at every corner (sign-off ``clocks``).
+In release 1.0 the spread of ``clk`` over the block's registers came from its gated branches (73.1 ps of skew at SS),
+while the registers at the ports lay within 8.3 ps of the mean at every corner (sign-off ``clocks``, run r13).
 
 .. list-table::
    :header-rows: 1
@@ -118,38 +161,61 @@ registers at the ports lie within 8.3 ps of the mean at every corner (sign-off `
      -
 
 The minimum input and output delays are 0 at the mean arrival. The block's hold repair meets that at every input, which
-costs about three buffers on each ADC input. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with
-a 5 fF load. The smallest margins that ``make check-views`` found in the models against these budgets are:
+cost about three buffers on each ADC input in release 1.0. Every input is timed with a ``BUFx4_ASAP7_75t_R`` driver and
+every output with a 5 fF load. The smallest margins that ``make check-views`` found in the models against these budgets
+are:
 
 .. list-table::
    :header-rows: 1
 
-   * - Corner
+   * - Release
+     - Corner
      - Input setup
      - Input hold
      - Clock to output, late
      - Clock to output, early
-   * - SS
+   * - 1.0 (run r13)
+     - SS
      - 173.7 ps (``scan_in[7]``)
      - 54.5 ps (``reg_req``)
      - 153.2 ps (``b2_valid``)
      - 83.4 ps (``scan_out[3]``)
-   * - TT
+   * - 1.0 (run r13)
+     - TT
      - 255.5 ps (``scan_in[7]``)
      - 31.6 ps (``reg_wdata[1]``)
      - 221.4 ps (``b2_valid``)
      - 50.7 ps (``scan_out[3]``)
-   * - FF
+   * - 1.0 (run r13)
+     - FF
      - 298.2 ps (``scan_in[7]``)
      - 21.3 ps (``reg_wdata[1]``)
      - 260.5 ps (``b2_valid``)
      - 32.3 ps (``scan_out[3]``)
+   * - 1.2, to be filled
+     - SS
+     - run r23
+     - run r23
+     - run r23
+     - run r23
+   * - 1.2, to be filled
+     - TT
+     - run r23
+     - run r23
+     - run r23
+     - run r23
+   * - 1.2, to be filled
+     - FF
+     - run r23
+     - run r23
+     - run r23
+     - run r23
 
 Pins
 ====
 
-Pins are on M4 on the west and east edges and on M5 on the south edge. Positions are pin centres in um from the die's
-lower left corner.
+The pins are those of releases 1.0 and 1.1. They are on M4 on the west and east edges and on M5 on the south edge.
+Positions are pin centres in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -208,33 +274,58 @@ the block's supply pins. The router takes signals on M2 to M7 and the clock tree
 grid straps. The LEF abstract obstructs every layer from M1 to M9 over the whole outline, so the chip router keeps its wires
 off the block. No run has checked chip wires over the block between the straps.
 
-The static drop limit of 3% is shared between the levels. The block's analysis fed the grid at the bump sites above it: each
-rail has a bump every 50 um both ways, ``VSS`` offset from ``VDD`` by 25 um, the pattern centred on the die, and every bump
-feeds the M9 straps of its net under its 16 um pad (91 feed points for ``VDD`` and 98 for ``VSS``). Each register file was
-taken at 3 mW. On that pattern the block drops 1.26% (8.8 mV) on ``VDD`` and 1.39% (9.7 mV) on ``VSS``. The chip's own
-drop from the bumps to the block's M9 straps adds to this and must stay within the rest of the 3%.
+Power is computed by the sign-off command on the ``func`` mode with the activity of the bench run ``workload``, which
+streams ADC data with ``adc_valid`` low one cycle in 64 and every band adapting once its taps are loaded. The TT figure
+comes from the sign-off run, and the SS and FF figures from ``make power-corners`` on the same build. The sign-off
+configuration sets a goal of at most 129.2 mW at TT for release 1.2, the specification's estimate with port clock gates
+plus 3%. ``make power-corners`` fails where release 1.2 draws more than release 1.1 at SS or FF.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mode and corner
-     - Activity
-     - Power
-   * - ``func``, SS
-     - bench run ``workload``
-     - 150.1 mW, of which 107.3 mW in the register files, 6.5 mW in the clock tree and 3.41 mW of leakage
-   * - ``func``, TT
-     - bench run ``workload``
-     - 158.3 mW, of which 107.3 mW in the register files, 8.0 mW in the clock tree and 2.15 mW of leakage
-   * - ``func``, FF
-     - bench run ``workload``
-     - 173.9 mW, of which 107.3 mW in the register files, 10.5 mW in the clock tree and 2.07 mW of leakage
+   * - Release
+     - ``func``, SS
+     - ``func``, TT
+     - ``func``, FF
+   * - 1.1 (run r22)
+     - 150.14 mW
+     - 158.35 mW
+     - 173.99 mW
+   * - 1.2, to be filled
+     - run r23
+     - run r23
+     - run r23
 
-Power was computed by the sign-off command on the ``func`` mode, at TT in run r13 and at SS and FF by ``make
-power-corners`` on the same build, with the activity of the bench run ``workload``, which streams ADC data with ``adc_valid`` low one cycle in 64 and every band adapting once its taps are
-loaded. The ``shift`` mode was not computed, since no bench run gives a shift workload. The register files' share rests on their
-typical Liberty views and is an estimate. It comes to 7.2 mW a macro, more than the 3 mW that the drop analysis takes, so
-the drop near the macros is an estimate on the low side.
+The ``shift`` mode is not computed, since no bench run gives a shift workload. The register files' share rests on their
+typical Liberty views and is an estimate. In release 1.0 it came to 107.3 mW at every corner, 7.2 mW a macro (run r13),
+and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro.
+
+The static drop limit of 3% is shared between the levels. The block's analysis feeds the grid at the bump sites above it:
+each rail has a bump every 50 um both ways, ``VSS`` offset from ``VDD`` by 25 um, the pattern centred on the die, and every
+bump feeds the M9 straps of its net under its 16 um pad (91 feed points for ``VDD`` and 98 for ``VSS``). Each register file
+is taken at 3 mW, less than the share above, so the drop near the macros is an estimate on the low side. The chip's own
+drop from the bumps to the block's M9 straps adds to the block's and must stay within the rest of the 3%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Drop on ``VDD``
+     - Drop on ``VSS``
+   * - 1.0 and 1.1 (runs r13 and r21)
+     - 1.26% (8.8 mV)
+     - 1.39% (9.7 mV)
+   * - 1.2, to be filled
+     - run r23
+     - run r23
+
+Spare cells
+===========
+
+Release 1.2 holds spare cells for a later metal-only change. They are named ``spare_*`` and stand in small groups in
+every placement region, beside each macro column and beside each pin group. Their inputs are tied through tie cells and
+their outputs are left open. They are fixed in place and kept off the scan chains. The hand-off folder lists them by kind
+and location in ``spare_cells.txt``.
 
 Reset and bring-up
 ==================
@@ -246,8 +337,7 @@ frozen with unknown taps. The host then:
 #. releases both resets with both clocks running,
 #. loads all 96 taps while ``adc_valid`` runs, since tap accesses wait for enabled cycles,
 #. writes each band's gain, QAM order and step with freeze still set,
-#. from release 1.1, waits as the specification gives for the clip bits (band processing) and writes ``STATUS`` with
-   0x38 to clear them,
+#. waits as the specification gives for the clip bits (band processing) and writes ``STATUS`` with 0x38 to clear them,
 #. releases freeze.
 
 Symbols are valid from the first block after the taps are loaded. With the 200 MHz handshake one access takes about 65
@@ -263,26 +353,41 @@ Scan
 ====
 
 The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 10 ns with ``scan_en`` high and both clocks
-pulsed together from the tester. Chain 0 holds 2,422 flops and chains 1 to 3 and 5 to 7 hold 2,423 each. Chain 4 holds 2,345
-``clk`` flops, then a lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the 77 ``reg_clk`` flops,
-2,422 flops in all. Chains invert, since the kit's scan flop has only an inverted output. The shift simulation of
-``tests/scan`` traces each chain's polarity from the netlist. Release 1.1's chains are 30 flops longer in all: chains 0,
-2, 5 and 6 hold 2,426 flops and chains 1, 3, 4 and 7 hold 2,427, chain 4 with 2,350 ``clk`` flops ahead of the latch
-(interface document, scan).
+pulsed together from the tester. The chains differ in length by at most one flop. Chain 4 holds ``clk`` flops, then a
+lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the ``reg_clk`` flops. Chains invert, since
+the kit's scan flop has only an inverted output. The shift simulation of ``tests/scan`` traces each chain's polarity from
+the netlist. Release 1.2 is stitched again from its own placement, so its chain lengths differ from release 1.1's.
 
-Release 1.1
-===========
+.. list-table::
+   :header-rows: 1
 
-Release 1.1 is made as an ECO on the routed database of release 1.0. The outline, pins, LEF abstract, placement of the
-existing cells, clock tree and power grid are those of release 1.0. It adds symbol clip flags to ``STATUS`` and the
-block's revision to ``ID`` (interface document, register map):
+   * - Release
+     - Flops per chain
+     - ``clk`` flops of chain 4 ahead of the latch
+   * - 1.0 (run r13)
+     - 2,422 in chains 0 and 4, 2,423 in the others
+     - 2,345
+   * - 1.1 (run r21)
+     - 2,426 in chains 0, 2, 5 and 6, 2,427 in chains 1, 3, 4 and 7
+     - 2,350
+   * - 1.2, to be filled
+     - run r23
+     - run r23
+
+Earlier releases
+================
+
+Release 1.0 was the first hand-off (signed off in run r13). Release 1.1 was a functional ECO on release 1.0's routed
+database, so its outline, pins, LEF abstract, placement of the existing cells, clock tree and power grid were release
+1.0's (SIGNOFF OPEN in run r21, on one equivalence item that the sign-off command could not decide). It added the symbol
+clip flags to ``STATUS`` and the block's revision to ``ID`` (interface document, register map), which release 1.2 keeps:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Release 1.0
-     - Release 1.1
+     - Releases 1.1 and 1.2
    * - ``ID``
      - 0x4D460000 plus ``LANES``, 0x4D460002 as built
      - bits 31:16 0x4D46, bits 15:8 revision 1, bits 7:0 ``LANES``, 0x4D460102 as built
@@ -290,21 +395,43 @@ block's revision to ``ID`` (interface document, register map):
      - bits 2:0 refused tap access of band 2 to 0, bits 31:3 read 0
      - bits 2:0 as before, bits 5:3 symbol clip of band 2 to 0, bits 31:6 read 0
 
-``make handoff`` builds release 1.1's folder from the ECO database (``make handoff-1.0`` release 1.0's); its manifest names
-the release and the commit. The views are checked as release 1.0's were (``make check-views`` passed in run r21), the
-models come from the ECO layout, and the reference model is the patched one, with ``model/mfmodel/registers.py`` for
-``ID`` and ``STATUS``. Timing at the block's ports did not move by more than a few picoseconds: setup slack +24.5 ps at
-SS and hold slack +7.4 ps at FF inside the block, the ``clk`` tree's latency 266.7 ps at SS (266.5 ps in release 1.0).
+Firmware written for release 1.0 must compare bits 31:16 of ``ID`` with 0x4D46 and take ``LANES`` from bits 7:0, test bits
+2:0 of ``STATUS`` for refused accesses rather than compare the whole register with 0, and clear the clip bits at bring-up.
+Firmware written for release 1.1 needs no change.
 
-The chip must check again:
+Each earlier release is built again from its release commit, in a git worktree under ``build/releases`` with a build
+folder of its own. The worktree is made once and must stay at that commit.
 
-- firmware that compares ``ID`` whole or takes ``LANES`` as ``ID`` minus 0x4D460000. It must compare bits 31:16 with
-  0x4D46, take ``LANES`` from bits 7:0, and use the clip bits only where bits 15:8 are 1 or more.
-- firmware that reads ``STATUS``. A driver that compares ``STATUS`` with 0 after tap loading can now read up to 0x38 and
-  report refusals that never happened, so it must test bits 2:0 for refused accesses, or read the revision first.
-- the bring-up sequence, which gains the clear of the clip bits (reset and bring-up).
-- flat timing, DRC and LVS of the block in the chip with the 1.1 netlist, SPEF, Liberty models and GDS, and the chip's
-  scan patterns with the 1.1 chains, which hold 30 more ``clk`` flops.
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Builds
+   * - ``make release-1.0``
+     - release 1.0's final layout, from commit 1074a3c, in ``build/releases/1.0``
+   * - ``make release-1.1``
+     - both releases of commit 232a391 to sign-off with every project check, and their power at SS and FF
+       (run r22), in ``build/releases/1.1``
+   * - ``make release-1.1 RELEASE_GOALS=handoff``
+     - release 1.1's hand-off folder, ``build/releases/1.1/build/moira_fde_eco1/handoff``
+   * - ``make release-1.0 RELEASE_GOALS=handoff``
+     - release 1.0's hand-off folder, ``build/releases/1.0/build/moira_fde/handoff``
+   * - ``make handoff``
+     - release 1.2's hand-off folder, ``build/moira_fde/handoff``
+
+The chip must check again
+=========================
+
+Release 1.2 keeps the abstract but not the contents, so the chip must check again:
+
+- flat timing of the block with release 1.2's netlist, SPEF and the new Liberty model of each corner, and its SDC by mode
+  and corner
+- the ``clk`` insertion delay at the block's clock pin as the new models give it, and the mean arrival of the hand-off
+  folder's ``README.txt``, against which its tree must be balanced again
+- the block's power at each corner in the chip's budget
+- the chip's static drop from its bumps to the block's M9 straps with release 1.2's power
+- DRC and LVS of the chip with release 1.2's merged GDS
+- the scan chains' lengths in the chip's scan patterns
 
 Not checked at block level
 ==========================
