@@ -441,6 +441,16 @@ runs all of them after the command on the same build. Each was seen to fail once
        and extracted slack at both corners
      - the route check on a final database without the router's report; the floorplan check was not shown failing in
        this release
+   * - hold-buffer classes
+     - ``make hold-classes``
+     - the hold buffers of the final layout at the fast corner, by the path that each serves; fails above 100 in the
+       macro class or 1,300 in all, and without the limits
+     - release 1.0's final layout, rebuilt in run r22 (1,020 in the macro class, 2,113 in all)
+   * - power corners
+     - ``make power-corners``
+     - the sign-off command's power item at SS and at FF on the final layout, each figure read from the item's log;
+       fails above release 1.1's 150.14 mW at SS or 173.99 mW at FF (run r22), or where the log gives no figure
+     - made-up logs of the power item, one at 160.2 mW at SS and one without a figure at FF
 
 The enable check counts an SRAM port as reached when the macro's pin registers and both of its clocks sit behind one clock
 gate and a replica reaches that gate's enable, since the wrapper registers the read and write enables beside the pins.
@@ -451,12 +461,13 @@ every cycle, and that holds its value through a multiplexer, would count as a ho
 Release 1.1
 ===========
 
-Release 1.1's bench, model, cases and reset simulation are those of the patched copy (``make ECO=eco1 eco-source``, from
-``eco/moira_fde_eco1.patch``); release 1.0's stay as they were and still pass on the release 1.0 RTL. The bench keeps 12
-runs: every run now expects ``ID`` 0x4D460102 and ``STATUS`` 0 after reset, and the new run ``status`` checks the clip
-flags against the case ``clip`` (band 0 clipped at gain 0x5C0 in 9 valid symbols, bands 1 and 2 never clipped, one band-2
-soft value of exactly -128 that the derotation turns into 127). The bench takes the case folder from ``+cases=``, which
-the sign-off configuration of release 1.1 points at the patched copy.
+Release 1.1's bench, model, cases and reset simulation were release 1.0's with the ECO patch applied to a copy of the
+sources, as its release commit 232a391 holds them and ``make release-1.1`` builds them again; release 1.0's stayed as they
+were and passed on the release 1.0 RTL. Since release 1.2 they are the sources themselves. The bench keeps 12 runs: every
+run expects ``ID`` 0x4D460102 and ``STATUS`` 0 after reset, and the run ``status`` checks the clip flags against the case
+``clip`` (band 0 clipped at gain 0x5C0 in 9 valid symbols, bands 1 and 2 never clipped, one band-2 soft value of exactly
+-128 that the derotation turns into 127). The bench takes the case folder from ``+cases=``, which release 1.1's sign-off
+configuration pointed at the patched copy.
 
 In release 1.1's bench, ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` reach the block's pins 100 ps after the
 ``reg_clk`` edge at which the host changes them, as from a host register's clock-to-output delay; the interface's least
@@ -488,6 +499,9 @@ last clear's request and before its own acknowledge (interface, symbol clip). It
 The patched reset simulation also expects revision 1, loads 96 small taps, clears ``STATUS`` 49 enabled cycles after the
 last tap write and requires two reads of exactly 0.
 
+The ECO checks in the table below are release 1.1's, at its release commit. They left the tree with its ECO
+configuration, and ``make release-1.1`` runs them again in release 1.1's sign-off (run r22).
+
 .. list-table:: Bad inputs of the release 1.1 checks
    :header-rows: 1
 
@@ -504,19 +518,19 @@ last tap write and requires two reads of exactly 0.
        valid mask left out of the flags
    * - reset simulation
      - the release 1.0 RTL (``ID``), the clear removed (``STATUS`` reads unknown bits), the flags without reset
-   * - ECO cones (``scripts/eco_cones.py``)
+   * - ECO cones
      - an RTL comparison report cut before its summary
    * - ECO stage
      - its first run, whose repair shifted one cell of the release by one site (``1 cells of the release moved``); the
-       stage now puts such cells back and legalizes the new ones around them
+       stage then put such cells back and legalized the new ones around them, as the flow library's ECO procedures do
    * - floorplan check on the ECO database
      - the routed database's fill counted as placed cells (96.0% utilization); fill is now left out
-   * - equivalence of the ECO netlist (``make ECO=eco1 equiv``)
+   * - equivalence of the ECO netlist, in two jobs
      - an ECO netlist with one cone cell changed from AND to OR: the second job ended ``NOT-EQUIVALENT`` at
        ``reg_rdata[3]``
-   * - clock-pin slew (``make ECO=eco1 eco-clock-slew``)
+   * - clock-pin slew of the ECO layout
      - the ECO layout of run r14, whose new flops hung far from their leaves: 4 clock nets with a pin over 60 ps at TT
-   * - same cones (``make ECO=eco1 eco-same-cones``)
+   * - same cones of the undecided registers
      - a list naming ``read_result_q[3]``, whose cone the ECO replaced: 54 cells differ
    * - bench, settle trials
      - On the bench of run r20, run ``status`` alone on copies not committed: the held tap trials of run r19 alone, at one
@@ -602,10 +616,11 @@ cycles). Symbols are not compared with the case during the trials, and the strea
 the case's first word at a block boundary when it nears its end. Run ``status`` takes 548 us of simulated time, of which
 the trials take about 508 us, and 13 s of the bench's simulation time (run r21).
 
-A second draw of the sign-off command's mutants on release 1.1 (``signoff run signoff/moira_fde_eco1.toml --only mutants
---seed 2`` on the build of commit 762a409, 9 minutes) caught 28 of 30 and 18 of 20, again none in the new logic. The same
-draw on the build of commit 07d6bd6 (run r17's) gave the same result. Its four survivors were read against the RTL and
-are taken as equivalent at the ports; no proof was run for them, and the command's proofs of them ended without a verdict:
+A second draw of the sign-off command's mutants on release 1.1 (its mutants item alone with seed 2, on release 1.1's
+sign-off configuration and the build of commit 762a409, 9 minutes) caught 28 of 30 and 18 of 20, again none in the new
+logic. The same draw on the build of commit 07d6bd6 (run r17's) gave the same result. Its four survivors were read
+against the RTL and are taken as equivalent at the ports; no proof was run for them, and the command's proofs of them
+ended without a verdict:
 
 * ``mf_split_lane``, the clamp's lower bound -2048 changed to -2047: a value of -2048 then takes the clamp's arm, which
   returns -2048, the value itself, so the function is unchanged.
