@@ -213,20 +213,18 @@ check-views:
 # past releases, each built from its release commit (doc/release_notes.rst) in
 # a worktree of its own under build/releases: make release-1.1 signs both
 # releases off again and gives their power at SS and FF
-# A release builds with its own Makefile's settings alone: every variable
-# that this Makefile sets or was given on its command line stays out of the
-# release's environment, but the thread counts.
+# A release builds with its own Makefile's settings alone, from an
+# environment that holds only the tools' paths and the thread counts
+# (scripts/build_release.sh).
 RELEASE_COMMIT_1.0 := 1074a3c
 RELEASE_COMMIT_1.1 := 232a391
 RELEASE_GOALS_1.0 := final
 RELEASE_GOALS_1.1 := signoff power-corners "ECO=eco1 power-corners"
-release_env = env -u MAKEFLAGS -u MFLAGS \
-  $(foreach variable,$(filter-out THREADS SIGNOFF_CORES SHELL,$(.VARIABLES)),$(if $(filter-out default automatic environment,$(origin $(variable))),-u $(variable))) \
-  THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES)
 .PHONY: release-1.0 release-1.1
 release-1.0 release-1.1: release-%:
 	@echo "scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*)) (THREADS=$(THREADS))"
-	@$(release_env) scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
+	@THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/build_release.sh $* $(RELEASE_COMMIT_$*) \
+	  $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
 
 # release 1.0's final layout, whose outline, pins and pin order release 1.2 keeps
 FROZEN_START := build/releases/1.0/build/$(DESIGN)/final/$(DESIGN).def

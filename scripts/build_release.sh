@@ -1,7 +1,9 @@
 #!/bin/sh
 # Builds a past release from its release commit, in a git worktree under
 # build/releases with a build folder of its own, and runs make there with the
-# goals given. The worktree is made once and must stay at that commit.
+# goals given, from an environment that holds only the tools' paths and the
+# thread counts, so that no setting of the caller's make reaches the
+# release's. The worktree is made once and must stay at that commit.
 set -eu
 release=$1
 commit=$2
@@ -30,6 +32,9 @@ status=0
 for goal in "$@"; do
   echo "release $release: make $goal"
   # each goal word list is split on spaces, so "ECO=eco1 power-corners" is one make call
-  make $goal || { echo "FAIL release $release: make $goal"; status=1; }
+  env -i PATH="$PATH" HOME="${HOME:-/tmp}" TMPDIR="${TMPDIR:-/tmp}" ${PDK_ROOT:+PDK_ROOT="$PDK_ROOT"} \
+    ${FLOW_HOME:+FLOW_HOME="$FLOW_HOME"} ${PYTHON_EXE:+PYTHON_EXE="$PYTHON_EXE"} \
+    make THREADS="${THREADS:-8}" SIGNOFF_CORES="${SIGNOFF_CORES:-8}" $goal \
+    || { echo "FAIL release $release: make $goal"; status=1; }
 done
 exit $status
