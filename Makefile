@@ -120,7 +120,7 @@ $(SYNTH_DIR)/inputs.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl tools/tools.mk $(SLOW_LIBS) $(MACRO_LIBS),$(DESIGN) $(DONT_USE_CELLS) $(SYNTH_EFFORT) $(THREADS))
 
 $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
-	$(call stamp,$(NETLIST) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/power.tcl $(FLOW_BLOCK)/scan.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+	$(call stamp,$(NETLIST) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pins.tcl $(FLOW_BLOCK)/power.tcl $(FLOW_BLOCK)/scan.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
 	$(call stamp,$(FLOORPLAN_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/place.tcl $(FLOW_BLOCK)/scan.tcl scripts/timing_summary.tcl tools/tools.mk,$(DESIGN) $(THREADS))
@@ -231,6 +231,13 @@ FROZEN_START := build/releases/1.0/build/$(DESIGN)/final/$(DESIGN).def
 frozen-start:
 	$(MAKE) release-1.0 RELEASE_GOALS=final
 	@test -s $(FROZEN_START) || { echo "release 1.0's build left no $(FROZEN_START)"; exit 1; }
+
+# release 1.0's pin places, which the floorplan keeps: make pin-table writes
+# them again from the frozen start into the committed flow/moira_fde/pins.tcl
+.PHONY: pin-table
+pin-table: frozen-start
+	python3 scripts/pin_table.py --def $(FROZEN_START) --source "release 1.0's final DEF (make pin-table)" \
+	  --out $(FLOW_BLOCK)/pins.tcl
 
 # sign-off on the final layout, and its early checks on the placed one
 # make signoff builds release 1.0's frozen start and release 1.2 to GDS side

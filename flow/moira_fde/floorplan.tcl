@@ -117,29 +117,9 @@ tapcell -tapcell_master $::flow::tap_cell -distance $::flow::tap_distance \
   -halo_width_x $::flow::macro_halo -halo_width_y $::flow::macro_halo
 
 # pins
-set third [expr {$core_height / 3.0}]
-set overlap [flow_find_macro $macros *u_overlap*]
-set overlap_box [$overlap getBBox]
-set_io_pin_constraint -pin_names [get_ports adc_*] -region \
-  left:[expr {$y_mid - 40}]-[expr {$y_mid + 40}]
-foreach band $::flow::bands {
-  set top [expr {$y1 - $band * $third}]
-  set_io_pin_constraint -pin_names [get_ports b${band}_*] -region \
-    right:[expr {$top - $third + 2}]-[expr {$top - 2}]
-}
-set x_spine [expr {$x_taps - $::flow::channel / 2}]
-set_io_pin_constraint -pin_names [get_ports {reg_* reg_clk reg_rst_n}] -region \
-  bottom:[expr {$x_spine - 45}]-[expr {$x_spine + 25}]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_en}] -region \
-  bottom:[expr {$x_spine + 30}]-[expr {$x_spine + 40}]
-set segment [expr {$core_width / $::flow::scan_chains}]
-for {set chain 0} {$chain < $::flow::scan_chains} {incr chain} {
-  set left [expr {$x0 + $chain * $segment + 2}]
-  set_io_pin_constraint -pin_names [get_ports [list scan_in\[$chain\] scan_out\[$chain\]]] -region \
-    bottom:$left-[expr {$left + $segment - 4}]
-}
-place_pins -hor_layers $::flow::pin_layer_horizontal -ver_layers $::flow::pin_layer_vertical \
-  -exclude left:[expr {[$overlap_box yMin] / double($dbu) - 1}]-[expr {[$overlap_box yMax] / double($dbu) + 1}]
+# Release 1.0 placed the pins by side and region from its own netlist.
+# Release 1.2 keeps those places, so that the LEF abstract stays the same.
+source $::flow::block_dir/pins.tcl
 
 # grid, then scan flops
 source $::flow::block_dir/power.tcl
