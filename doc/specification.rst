@@ -632,6 +632,190 @@ where only new and resized cells move and only their nets are routed again. Glob
 corner run r13 measured an insertion delay of 267 ps on ``clk``, 73.1 ps of skew, 33.2 ps of clock-pin slew at
 the typical corner (limit 60) and 8.3 ps of skew between the registers at the ports.
 
+Power
+=====
+
+Release 1.2 clocks each register-file port only at the edges at which it acts (port clock gates). Its expected power in
+``func`` at TT is 125.4 mW, against 158.4 mW for release 1.1 (run r21). The macros' clock pins draw 32.9 mW less, and the
+30 new gates cost less than the lighter macro clock nets save. The figure is an estimate made before the layout, and the
+sign-off goal derived from it is at most 129.2 mW.
+
+Method
+------
+
+The estimate follows the sign-off power item. That item simulates bench run ``workload`` (``+test=workload`` with
+``+period_ns=0.709`` last) on the final netlist, takes the activity of every pin over the whole run, and computes power at
+709 ps in ``func`` at the typical corner. The sign-off configuration sets no time window, so the tap loading at the start of
+the run counts as well. During it ``adc_valid`` is high one cycle in 16, so the wrapper gates are open in only 53% of the
+run's cycles.
+
+The register files' views charge internal energy at every rise and every fall of ``rclk`` and ``wclk``, 1.345 pJ each at
+any input slew from 9 to 227 ps, in both ``fakeregfile_64x64`` and ``fakeregfile_128x64``. A clocked cycle therefore costs
+2.69 pJ at each clock pin. The views state no energy unit. Internal energy is read in the load unit (1 pF) times the voltage
+unit squared, which gives picojoules. The enable pins ``ren_in`` and ``wen_in`` carry 0.013 pJ per edge, and each macro
+leaks 128.9 uW. The sign-off configuration adds 3 mW to every macro.
+
+The address, data and mask pins also carry 0.013 pJ per edge, but the sign-off figure leaves them out. The clock pins,
+enable pins, leakage and added power of today's wrappers come to 107.2 mW with the counts below, and release 1.0's
+sign-off gave 107.3 mW in the register files. The bus pins would add 2.3 mW. They change identically in both releases, so
+they do not enter the estimate.
+
+A counter bound into every macro wrapper counts, at each rising edge of ``clk``, the cycles in which the wrapper's gate is
+open and the edges at which ``ren_in`` or ``wen_in`` is high (``tests/power/run.sh``). The wrapper's gate opens on
+``enable | reset``, so the 43 cycles of the reset at the start of the run are clocked today as well. The counts are the
+same on the wrappers of release 1.1 and on those with port gates, where ``rclk`` and ``wclk`` rise exactly at the counted
+accesses. The RTL run takes 20,810 cycles, release 1.1's recorded ``bench_cycles``, and the gate-level runs of release 1.1
+took as many cycles as the RTL in run r21.
+
+.. list-table:: Cycles of bench run ``workload``
+   :header-rows: 1
+
+   * - Cycles
+     - Count
+     - Share of ``clk`` cycles
+   * - ``clk``
+     - 20,811
+     - 100%
+   * - enabled
+     - 10,981
+     - 52.8%
+   * - wrapper gate open (enabled or reset)
+     - 11,024
+     - 53.0%
+
+Port access rates and savings
+-----------------------------
+
+Today every clock pin rises and falls at 0.530 x 1.41 GHz = 746.9 M cycles per second. With port gates a pin is clocked
+only at its own access rate. The saving of a port is 2.69 pJ times the difference of the two rates.
+
+.. list-table:: Access rates and saving per macro (bench run ``workload``, TT)
+   :header-rows: 1
+
+   * - Instance
+     - Reads (M/s)
+     - Writes (M/s)
+     - Saving (mW)
+   * - ``u_input/u_overlap``
+     - 743.9
+     - 743.9
+     - 0.016
+   * - ``u_reorder/u_bank0``
+     - 741.2
+     - 742.2
+     - 0.028
+   * - ``u_reorder/u_bank1``
+     - 741.2
+     - 742.2
+     - 0.028
+   * - ``g_band[0]/u_band/u_spectrum``
+     - 69.4
+     - 739.4
+     - 1.843
+   * - ``g_band[0]/u_band/u_taps``
+     - 739.5
+     - 73.7
+     - 1.831
+   * - ``g_band[0]/u_band/u_accum0``
+     - 69.4
+     - 70.5
+     - 3.642
+   * - ``g_band[0]/u_band/u_accum1``
+     - 69.4
+     - 70.5
+     - 3.642
+   * - ``g_band[1]/u_band/u_spectrum``
+     - 69.4
+     - 739.4
+     - 1.843
+   * - ``g_band[1]/u_band/u_taps``
+     - 739.5
+     - 73.7
+     - 1.831
+   * - ``g_band[1]/u_band/u_accum0``
+     - 69.4
+     - 70.5
+     - 3.642
+   * - ``g_band[1]/u_band/u_accum1``
+     - 69.4
+     - 70.5
+     - 3.642
+   * - ``g_band[2]/u_band/u_spectrum``
+     - 70.1
+     - 739.4
+     - 1.841
+   * - ``g_band[2]/u_band/u_taps``
+     - 739.5
+     - 73.9
+     - 1.831
+   * - ``g_band[2]/u_band/u_accum0``
+     - 69.9
+     - 70.6
+     - 3.641
+   * - ``g_band[2]/u_band/u_accum1``
+     - 69.9
+     - 70.6
+     - 3.641
+   * - Total
+     -
+     -
+     - 32.941
+
+The six accumulators give two thirds of the saving, since both of their ports act in fewer than one cycle in ten. The
+spectrum stores save on their read port and the tap stores on their write port. The overlap buffer and the reorder banks
+act in almost every enabled cycle and save only the reset cycles and the cycles before their first access.
+
+Access pattern
+--------------
+
+Six macros read in every enabled cycle from their first read on: ``u_overlap`` (10,980 reads in 10,981 enabled cycles),
+``u_bank0`` and ``u_bank1`` (10,940) and the three ``u_taps`` (10,914). Their read gates are open whenever the wrapper's
+gate is. The spectrum stores and the accumulators read only while their band updates, 16 reads in every 48 enabled cycles
+with two lanes, 1,024 to 1,034 reads in the run. Writes in every enabled cycle from the first on come from ``u_overlap``,
+both reorder banks and the three ``u_spectrum``. The tap stores take 1,088 to 1,090 writes in the run, and the accumulators
+1,040 to 1,042.
+
+Added gates and clock nets
+--------------------------
+
+The 30 port gates are ``ICGx1_ASAP7_75t_R`` on a tree node above the wrapper's gate, so their ``CLK`` pins switch in every
+cycle. Each drives a ``BUFx16f_ASAP7_75t_L`` placed level with its macro pin, where today one such buffer drives both pins
+of a macro from the wrapper's gated clock. The figures use the TT views at a tree slew of 30 ps, a gate output slew of
+15 ps, 2 fF of wire at each gate's clock input, 0.5 fF from gate to buffer and 1 fF at each macro pin.
+
+.. list-table:: Change of the clock network (bench run ``workload``, TT)
+   :header-rows: 1
+
+   * - Item
+     - Change (mW)
+   * - macro clock pins, internal energy
+     - -32.941
+   * - 30 port gates, internal energy (0.83 fJ per open cycle, 0.34 fJ per closed cycle, 0.55 fJ per output fall) and leakage
+     - +0.025
+   * - port gate clock pins on the tree (2.19 fF each and wire, every cycle)
+     - +0.087
+   * - macro clock pin nets (25 fF each, at the access rate instead of the gate rate)
+     - -0.156
+   * - 30 macro clock buffers at the access rates instead of 15 at the gate rate
+     - -0.009
+   * - Total
+     - -32.994
+
+Expected figure and goal
+------------------------
+
+The expected ``func`` power at TT of release 1.2 is 158.4 - 32.94 - 0.05 = 125.4 mW, of which about 74.3 mW is in the
+register files. The sign-off goal is at most the estimate plus 3% and at most release 1.1's figure, so release 1.2 must
+give at most 129.2 mW.
+
+The estimate assumes that the rest of the design draws what it drew in release 1.1. Release 1.2 is built again from its
+RTL, so synthesis, placement, the clock tree and hold repair all change. A rebuild with a changed flow moved the figure
+by 0.5 mW before (158.8 mW in run r11, 158.3 mW in run r13). Clocking the macros ahead of their pin registers can also
+remove hold buffers at the register-file inputs, which lowers the figure further and is not counted. The added nets'
+wire loads and slews are assumed before layout. Each femtofarad more at every gate's clock input adds 0.02 mW, and the
+macros' clock energy does not depend on slew. Every figure that rests on the register files' typical-only views is an
+estimate.
+
 Implementation figures
 ======================
 
