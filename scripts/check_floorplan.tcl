@@ -258,7 +258,8 @@ foreach bterm [$block getBTerms] {
 verdict pin_sides [expr {![llength $wrong]}] "adc west, bands east by third, the rest south, M7 at most [lrange $wrong 0 9]"
 
 # scan chains, traced from scan_in through SI pins and the buffers before them
-# Repair may bury an SI pin deep in the buffer tree of a busy flop output.
+# Repair may bury an SI pin deep in the buffer tree of a busy flop output,
+# and may use clock inverters there.
 proc next_stage {net depth} {
   foreach iterm [$net getITerms] {
     set pin [[$iterm getMTerm] getName]
@@ -272,7 +273,7 @@ proc next_stage {net depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
       set found [next_stage [[flow_output_term $inst] getNet] [expr {$depth + 1}]]
       if {$found ne ""} {
         return $found
@@ -292,7 +293,7 @@ proc reaches_port {net name depth} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
       if {[reaches_port [[flow_output_term $inst] getNet] $name [expr {$depth + 1}]]} {
         return 1
       }
@@ -303,6 +304,7 @@ proc reaches_port {net name depth} {
 set lengths {}
 set latches 0
 set chain_faults {}
+set stitched_spares 0
 for {set chain 0} {$chain < $::flow::scan_chains} {incr chain} {
   set bterm [$block findBTerm scan_in\[$chain\]]
   if {$bterm eq "NULL"} {
@@ -316,6 +318,9 @@ for {set chain 0} {$chain < $::flow::scan_chains} {incr chain} {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
       incr length
+      if {[string match spare_* [$inst getName]]} {
+        incr stitched_spares
+      }
     } elseif {[string match DLL* $master]} {
       incr latches
     }
@@ -327,17 +332,101 @@ for {set chain 0} {$chain < $::flow::scan_chains} {incr chain} {
   }
   lappend lengths $length
 }
+
+# Every flop but the spare cells belongs on a chain, a plain flop too. Spare
+# flops are counted apart, and may join a chain only once an ECO uses them.
 set scan_flops 0
+set plain_flops 0
+set spare_flops 0
 foreach inst $cells {
-  if {[string match SDF* [[$inst getMaster] getName]]} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(SDF|DFF)} $master]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $master]} {
     incr scan_flops
+  } else {
+    incr plain_flops
   }
 }
+set on_chains [expr {[tcl::mathop::+ {*}$lengths] - $stitched_spares}]
 set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
 verdict scan_chains [expr {[llength $lengths] == $::flow::scan_chains && ![llength $chain_faults]}] \
-  "[llength $lengths] chains, [tcl::mathop::+ {*}$lengths] of $scan_flops scan flops [join $chain_faults]"
-verdict scan_balance [expr {$spread <= 1 && [tcl::mathop::+ {*}$lengths] == $scan_flops}] "lengths $lengths"
+  "[llength $lengths] chains, $on_chains of $scan_flops scan flops [join $chain_faults]"
+verdict scan_balance [expr {$spread <= 1 && $on_chains == $scan_flops + $plain_flops}] \
+  "lengths $lengths; [expr {$scan_flops + $plain_flops - $on_chains}] flops off the chains, $plain_flops without scan;\
+ $spare_flops spare flops apart, $stitched_spares of them on a chain"
 verdict scan_lockup [expr {$latches == 1}] "$latches lockup latch"
+
+# spare cells: fixed, no input left open, and every kind in every region
+proc region_of {inst} {
+  lassign [$inst getLocation] x y
+  foreach {name box} [list spine $::spine register_port $::port] {
+    lassign [lmap value $box {expr {round($value * $::dbu)}}] x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      return $name
+    }
+  }
+  return core
+}
+set spares {}
+set kinds {}
+set loose {}
+set open_inputs 0
+set used 0
+foreach inst $cells {
+  if {![string match spare_* [$inst getName]]} {
+    continue
+  }
+  set kind [[$inst getMaster] getName]
+  dict set kinds $kind 1
+  dict incr spares "[region_of $inst] $kind"
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+    lappend loose [$inst getName]
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$mterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
+      incr open_inputs
+    }
+    if {[$mterm getIoType] eq "OUTPUT" && ![string match TIE* $kind] && [$iterm getNet] ne "NULL"} {
+      incr used
+    }
+  }
+}
+set counts {}
+set missing {}
+foreach region {spine register_port core} {
+  set count 0
+  foreach kind [dict keys $kinds] {
+    if {[dict exists $spares "$region $kind"]} {
+      incr count [dict get $spares "$region $kind"]
+    } else {
+      lappend missing $region:$kind
+    }
+  }
+  lappend counts "$region $count"
+}
+set by_kind {}
+foreach kind [lsort [dict keys $kinds]] {
+  set count 0
+  foreach region {spine register_port core} {
+    if {[dict exists $spares "$region $kind"]} {
+      incr count [dict get $spares "$region $kind"]
+    }
+  }
+  lappend by_kind "[lindex [split $kind _] 0] $count"
+}
+set spare_total [tcl::mathop::+ 0 {*}[dict values $spares]]
+verdict spare_cells [expr {$spare_total > 0 && ![llength $loose] && $open_inputs == 0}] \
+  "$spare_total cells, [llength $loose] not fixed, $open_inputs inputs open, $used outputs in use: [join $by_kind {, }]"
+verdict spare_regions [expr {$spare_total > 0 && ![llength $missing]}] \
+  "[join $counts {, }] [lrange $missing 0 4]"
 
 # routing layers
 verdict routing_layers [expr {$::flow::signal_layers eq "M2-M7" && [lindex [split $::flow::clock_layers -] 1] eq "M7"}] \

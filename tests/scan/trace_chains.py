@@ -39,13 +39,21 @@ def read_netlist(path):
 def kind(master):
     if master.startswith("SDF"):
         return "flop"
+    if master.startswith("DFF"):
+        return "plain flop"
     if master.startswith("DLL") or master.startswith("DHL"):
         return "latch"
     if master.startswith("BUF") or master.startswith("HB"):
         return "buffer"
-    if master.startswith("INV"):
+    # repair may use clock inverters on a scan path
+    if master.startswith("INV") or master.startswith("CKINV"):
         return "inverter"
     return "other"
+
+
+# spare cells wait unconnected for an ECO, so their flops are counted apart
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
 
 
 # scan path sinks of a net, through buffers and inverters, with their inversion
@@ -135,7 +143,7 @@ def clock_roots(cells):
         while net in driver and net not in cache:
             path.append(net)
             master, connections = cells[driver[net]]
-            if master.startswith("INV"):
+            if kind(master) == "inverter":
                 inverted ^= 1
                 net = connections.get("A")
             elif master.startswith("BUF") or master.startswith("HB"):
@@ -161,7 +169,9 @@ def main():
 
     cells, sinks, aliases = read_netlist(arguments.netlist)
     root = clock_roots(cells)
-    flops = {name for name, (master, _) in cells.items() if kind(master) == "flop"}
+    flops = {name for name, (master, _) in cells.items() if kind(master) in ("flop", "plain flop")}
+    spares = {name for name in flops if is_spare(name)}
+    flops -= spares
     lengths = []
     inversions = []
     outputs = []
@@ -194,9 +204,14 @@ def main():
         outputs.append(int(port_out[9:-1]) if port_out else -1)
 
     missing = flops - stitched
-    print(f"scan flops {len(flops)}, stitched {len(stitched & flops)}, lengths {min(lengths)} to {max(lengths)}")
+    plain = {name for name in flops if kind(cells[name][0]) == "plain flop"}
+    print(f"flops {len(flops)}, stitched {len(stitched & flops)}, lengths {min(lengths)} to {max(lengths)}")
+    print(f"spare flops {len(spares)} apart, {len(stitched & spares)} of them on a chain")
     if missing:
-        print(f"  {len(missing)} scan flops on no chain, for example {sorted(missing)[0]}")
+        print(f"  {len(missing)} flops on no chain, for example {sorted(missing)[0]}")
+        faults += 1
+    if plain:
+        print(f"  {len(plain)} flops without scan, for example {sorted(plain)[0]}")
         faults += 1
     if max(lengths) - min(lengths) > 1:
         print("  chain lengths differ by more than one flop")
