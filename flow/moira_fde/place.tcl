@@ -13,6 +13,11 @@ source $::flow::block_dir/scan.tcl
 # ports get their own buffers
 buffer_ports -inputs -outputs -buffer_cell $::flow::port_buffer
 
+# Spare cells come after the stitch, which takes every scan flop, and while
+# the regions stand. The timing-driven placement then spreads the logic
+# around their fixed clusters.
+source $::flow::block_dir/spare.tcl
+
 # placement with timing
 global_placement -incremental -timing_driven -routability_driven -density $::flow::place_density
 
