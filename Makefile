@@ -123,7 +123,7 @@ $(FLOORPLAN_DIR)/inputs.sha: $(NETLIST) FORCE
 	$(call stamp,$(NETLIST) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/floorplan.tcl $(FLOW_BLOCK)/pins.tcl $(FLOW_BLOCK)/power.tcl $(FLOW_BLOCK)/scan.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
 $(PLACE_DIR)/inputs.sha: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$(FLOORPLAN_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/place.tcl $(FLOW_BLOCK)/scan.tcl scripts/timing_summary.tcl tools/tools.mk,$(DESIGN) $(THREADS))
+	$(call stamp,$(FLOORPLAN_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/place.tcl $(FLOW_BLOCK)/scan.tcl $(FLOW_BLOCK)/spare.tcl scripts/timing_summary.tcl tools/tools.mk,$(DESIGN) $(THREADS))
 
 $(CLOCK_DIR)/inputs.sha: $(PLACE_DB) FORCE
 	$(call stamp,$(PLACE_DB) $(SDC_FUNC) $(BLOCK_SETUP) $(FLOW_BLOCK)/clock.tcl tools/tools.mk,$(DESIGN) $(THREADS))
@@ -164,7 +164,7 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN)_supply.v $(
 HANDOFF_SDC := $(addprefix $(HANDOFF_DIR)/,$(notdir $(VIEW_CONSTRAINTS)))
 HANDOFF_MODEL_FILES := $(notdir $(wildcard model/mfmodel/*.py))
 HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/model/mfmodel/,$(HANDOFF_MODEL_FILES))
-HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef README.txt) \
+HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef spare_cells.txt README.txt) \
   $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MODEL)
 # release 1.2's folder; make release-1.1 RELEASE_GOALS=handoff builds an earlier release's
 .PHONY: handoff-folder
@@ -177,6 +177,11 @@ $(HANDOFF_DIR)/$(DESIGN).gds: $(FINAL_GDS)
 $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_DIR)/%: $(FINAL_DB)
 	@mkdir -p $(@D)
 	cp $(FINAL_DIR)/$* $@
+
+# spare cells for a metal-only change, listed at placement and fixed from there on
+$(HANDOFF_DIR)/spare_cells.txt: $(FINAL_DB)
+	@mkdir -p $(@D)
+	cp $(PLACE_DIR)/spare_cells.txt $@
 
 $(HANDOFF_VIEWS): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 	@mkdir -p $(@D)

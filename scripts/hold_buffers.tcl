@@ -541,6 +541,10 @@ proc scan_source {iterm} {
 set pairs {}
 set chain_heads 0
 foreach inst [$block getInsts] {
+  # spare flops stand off the chains with tied inputs
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[string match SDF* [[$inst getMaster] getName]]} {
     set input [$inst findITerm SI]
   } elseif {[string match scan_lockup_* [$inst getName]]} {

@@ -242,7 +242,7 @@ proc flow_net_loads {net} {
 }
 
 proc flow_is_repeater {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]
 }
 
 # next chain element after a net: the scan input or lockup latch that it
