@@ -619,18 +619,192 @@ to M7. M1 holds only the cells' own pins and rails, and M8 and M9 hold only the 
 Clock trees
 -----------
 
-``clk`` reaches about 19,000 register clock pins through some 300 clock gates and the 15 macros' clock pins. The tree is
-built from a BUFx12 root with BUFx4 to BUFx12 buffers on M4 to M7, and its wire is estimated on M5. The macros are taken off
-the tree while it is built: each macro's ``wclk`` and ``rclk`` then hang on the root of its wrapper's gated clock through a
-BUFx16f placed level with the pins, so that their 50 fF of pin load does not slow the flops behind the same gate. The
-buffer adds about 25 ps after the gate at the fast corner, about one level of the register tree, so seven macros lead their
-pin registers by 15 to 18 ps and eight are clocked with them. The kit's view asks for 50 ps of hold at a macro input,
-and hold repair covers it at those eight (run r12). ``reg_clk`` has its own small tree.
+``clk`` reaches 19,335 register clock pins through 258 clock gates, 30 of them the register files' port gates,
+and the 30 macro clock pins. The tree is built from a BUFx12 root with BUFx4 to BUFx12 buffers on M4 to M7, and its wire is
+estimated on M5. ``reg_clk`` has its own small tree.
+
+Each macro input must hold for 50 ps after the macro's clock edge (the view's hold), and the constraints add 8 ps of hold
+uncertainty. A pin register launches into its macro a few micrometres away, after its clock-to-output delay. With the
+macros clocked with their pin registers, as in release 1.0, run r12 measured a need of 39 to 43 ps after the launching
+edge at the fast corner, which the data path did not give, so 1,017 hold buffers stood at the 1,628 macro inputs. By its
+estimate without buffers, the macros clocked 20 ps earlier would still have left 8 inputs short of the repair's 5 ps
+margin. Every macro must therefore lead its pin registers by at least 25 ps at the fast corner.
+
+The lead costs setup time at the slow corner, where the same clock path takes about twice as long: on the paths from the
+pin registers into the macro, and on the enable paths into the port gates, which are clocked with their macro. The paths
+from the macro to its read register gain it. Release 1.1 has +117.4 ps on the enable paths (run r21) and release 1.0 +123.8
+ps on the paths into the macros (flow timing of run r22), so a lead of up to about 90 ps at the slow corner leaves more than
+25 ps on each.
+
+The clock stage takes the 30 port gates and the macro clock pins off the tree while it is built. It then hangs both gates
+of each macro on the tree node one level above the wrapper's gate, places them beside the macro's clock pins, and drives
+each pin through a BUFx16f of its own, since an ICGx1 alone would rise in about 200 ps into the pin's 25 fF. Where a macro
+leads its pin registers by less than 25 ps at the fast corner, both of its gates move one level further up, for at most
+three rounds. Both clock pins of a macro thus hang on one node with equal drive, so that a read and a write at one edge
+reach the macro together. The stage reports the lead of each macro (``macro_clock_lead.rpt``). In run r23 four macros hang one level above their wrapper's gate and eleven two levels above it, and
+the macros lead their pin registers by 25.1 to 58.3 ps at the fast corner and 41.6 to 97.4 ps at the slow corner, with the read
+and write edges of a macro at most 0.6 ps apart. No hold buffer stands at a macro input. The largest slow-corner lead,
+97.4 ps at band 2's spectrum store, is above the estimate, but the enable paths keep +101.5 ps at the slow corner
+(``make check-targets``) and the design +23.1 ps of setup slack at SS, so the paths that the lead shortens do not limit
+the clock.
 
 Hold is repaired after the tree on placement estimates and again in the final stage on the extraction of the routed design,
-where only new and resized cells move and only their nets are routed again. Global routing repairs setup only. At the slow
-corner run r13 measured an insertion delay of 267 ps on ``clk``, 73.1 ps of skew, 33.2 ps of clock-pin slew at
-the typical corner (limit 60) and 8.3 ps of skew between the registers at the ports.
+where only new and resized cells move and only their nets are routed again. The final repair mends the ends below the 5 ps
+margin and pads none that meet it. Global routing repairs setup only. Run r23 left 702 hold buffers (none at a macro input, 599 between flops, 64 at the ports and 39 on the scan links,
+``make hold-classes``), against 2,113 in release 1.0 with 1,020 at the macro inputs.
+
+Spare cells
+-----------
+
+Release 1.2 holds spare cells so that a later logic change can be made in metal alone. They stand in clusters of 15
+cells, each with one low and one high tie cell, and every instance and net of a cluster is named ``spare_*``. Placement
+creates them, fixes them and keeps them from every later repair, so they stand where placement put them in the final
+layout. Their inputs are tied and their outputs are left open.
+
+.. list-table:: Contents of a cluster
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - Inputs tied
+     - Leakage at TT, tied (other level), pW
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - high
+     - 98 (107)
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - low
+     - 134 (139)
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - low
+     - 54 (101)
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - high
+     - 31 (107)
+   * - AOI21
+     - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - high
+     - 52 (126)
+   * - OAI21
+     - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - low
+     - 69 (132)
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - high
+     - 202 (206)
+   * - two-input multiplexer
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - high
+     - 76 (85)
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - high (``CLK``, ``D``, ``SE``, ``SI``)
+     - 220 to 253 (275 to 304)
+   * - ties
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - none
+     - 1 to 2
+
+Every cell is RVT, the threshold with the least leakage of the two that synthesis uses. The kit has no multiplexer cell,
+so ``AO22x1`` with one of the cluster's inverters on its select serves as one. Each kind is tied to the input level at
+which the kit's TT Liberty gives it the least leakage, which puts the series devices of its off network in a stack. A
+cluster therefore needs both tie cells, and a change that uses a gate as an inverter or a buffer finds both constants in
+the cluster for the inputs that it does not use. A cluster is two rows high and about 3 um wide (1.60 um\ :sup:`2`).
+
+Sites
+~~~~~
+
+The clusters are placed in three passes, each of which finds its objects in the database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sites
+     - Found by
+     - Clusters
+   * - before the pin edge of each macro, level with its centre, 0.5 um beyond the halo
+     - every block instance; the pin edge is the side nearer the mean of its signal pins
+     - 15, one per macro, in the 6 macro columns
+   * - 4 um inside the core from the middle pin of each pin group (``adc_*``, ``b0_*``, ``b1_*``, ``b2_*``, ``reg_*``,
+       and ``clk``, ``rst_n`` and ``scan_en``)
+     - the ports' placed pins and the die edge that they lie on
+     - 6
+   * - the centres of a grid with a pitch of about 25 um over each placement region and over the rest of the core
+     - the placement regions of the database and the core area
+     - 48 (spine 2, register port 1, rest of the core 45)
+
+Each cluster takes the free place nearest to its point on the rows, clear of macros, their halos, taps and other
+clusters, with a tap within 25 um of each of its wells (the floorplan check allows 30 um). A grid point inside a macro and its
+halo, or inside another region's box for the grid of the rest of the core, gets no cluster, since the macro clusters and
+that region's own grid serve it. The pitch and the offsets are the only distances that the plan sets.
+
+Run r23 placed 69 clusters, 1,035 cells or 1.04% of the placed cells and 111 um\ :sup:`2`: 4 in the spine (2 on
+its grid and 2 before the reorder banks), 1 in the register port region and 64 in the rest of the core. By kind the
+block holds 138 each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, and 69 each of ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``AO22x1``, ``SDFHx1``, ``TIELOx1`` and ``TIEHIx1``. Placement writes the clusters by region and kind to
+``spare_cells.rpt`` and every cell with its kind and location to ``spare_cells.txt``, which the hand-off folder holds.
+
+Placement stage
+~~~~~~~~~~~~~~~
+
+The clusters are placed after the first global placement, the scan stitch and the port buffers, and before the
+timing-driven placement. The stitch takes every scan flop that it finds, so the spare flops must come after it to stay
+off the chains. The placement regions still stand at that point, so the spare plan finds them in the database, and the
+timing-driven placement then spreads the logic around the fixed clusters, which leaves legalization little to move.
+
+The cells are fixed (``FIXED`` in the DEF). The gates, the tie cells and the tie nets are kept from every repair, so the
+tie nets stay whole, and repair warns that these ties hold many loads. The spare flop is not kept from repair, because
+the clock tree builder stops on a flop that is, and no repair touches it since it has no timed path. The names are
+``spare_<cluster>_<cell>_<index>`` for the cells and ``spare_<cluster>_low`` and ``spare_<cluster>_high`` for the tie nets,
+with the clusters named ``grid_<region>_<row>_<column>``, ``macro_<column>_<index>`` (columns west to east, macros south
+to north) and ``pins_<group>``.
+
+Spare flops
+~~~~~~~~~~~
+
+The spare flops are scan flops (``SDFHx1``), the scan twin of the design's own flops, and they stay off the chains. A
+change that needs a register can then use one without losing scan: the flop takes its data and clock in metal, and the
+same metal change can link it into a chain beside its nearest chain flop. A plain spare flop would leave any register
+that it becomes without scan. The scan flop takes 0.36 um\ :sup:`2`, 0.07 um\ :sup:`2` more than a plain one, 5 um\
+:sup:`2` over the block.
+
+The floorplan check's scan balance and the chain tracer of the scan shift simulation count flops named ``spare_*`` apart
+from the chains, and report how many of them are on a chain. Every other flop, scan or plain, must be on a chain, so a
+non-spare flop left off a chain fails both, as a flop without the prefix does. The floorplan check also fails when a
+spare cell is not fixed or has an open input, and when a region lacks a kind of spare cell. It reports the spare cells by
+region and kind, and counts the spare outputs in use.
+
+Using a spare cell
+~~~~~~~~~~~~~~~~~~
+
+A change cuts the spare inputs that it needs from their tie net, connects them and the output in metal, and leaves the
+cell in place. A gate used as an inverter or a buffer keeps its other inputs on the tie net of their non-controlling
+level, or moves them to the cluster's other tie net. A spare flop takes its ``CLK`` from a leaf of the clock tree near
+the cluster, and ``SE`` from the scan enable, and a chain that gains it grows by one flop. Cells that a change uses keep
+their names, so the floorplan check still finds them fixed, and its count of outputs in use tells how many spares are
+taken.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells add leakage and no switching power, since their inputs are constant. At the slow corner the 1,035 cells
+leak 1.4 uW against 2.87 mW of leakage in the block. The static drop with the spare cells and the port gates in is
+1.38% on ``VSS`` and 0.85% on ``VDD``, against 1.39% and 1.26% in release 1.1 (run r23, sign-off ``ir``).
 
 Power
 =====
@@ -863,6 +1037,11 @@ Release 1.1 adds 30 registers to these counts, all in the ``clk`` domain: nine i
 symbol slots and of the output register) and three in ``u_regport`` (the clip bits of ``STATUS``), 19,412 in all. The
 cell counts are those of release 1.0.
 
+Release 1.2 synthesizes release 1.1's function with the port gates from the RTL. Synthesis draws its cells anew after
+any change of the text, and at the default effort the netlist came out 2.2% larger in area than release 1.0's (99,484
+cells), which would have filled 64.2% of the frozen core at the start. At high effort, which builds twice and keeps the
+better netlist, it gives 93,854 cells and 62.6% (run r23), and the outline stands.
+
 RTL freeze
 ----------
 
@@ -874,13 +1053,13 @@ Release 1.1 ECO
 ---------------
 
 Release 1.1 adds the symbol clip flags (band processing) and mends the ``STATUS`` clear that release 1.0 lost while a
-withdrawn tap access was finishing (interface document, meeting requests). The release-1.0 sources in ``rtl/``, ``tb/``,
-``model/`` and ``tests/`` stay as frozen, and ``make`` still builds and signs off release 1.0. Release 1.1's sources are
-those with the patch ``eco/moira_fde_eco1.patch`` applied, in a copy that ``make ECO=eco1`` writes under its own build
-folder. Its layout is a functional ECO on release 1.0's routed database: no placement or routing of the whole design runs
-again.
+withdrawn tap access was finishing (interface document, meeting requests). Its sources were release 1.0's with the change
+applied as a patch to a copy, and its layout is a functional ECO on release 1.0's routed database: no placement or routing
+of the whole design ran again. Release 1.2 folds the change into the sources and builds the whole layout again, and
+``make release-1.1`` builds release 1.1 from its release commit, where these steps run. The ECO procedures that a later
+change can use stand in the flow library (``flow/lib/eco.tcl``).
 
-.. list-table:: Steps of the ECO (``make ECO=eco1 final``)
+.. list-table:: Steps of the release 1.1 ECO
    :header-rows: 1
 
    * - Step
@@ -926,10 +1105,10 @@ The frozen figures of the sign-off configuration (``[frozen]`` of release 1.1) h
   tenth more.
 
 The reference netlist is the patched RTL through the unchanged synthesis script, with release 1.0's record of how it
-built each operator as a guide (``synthesize -like``). Synthesis otherwise draws the whole netlist anew after any change,
+built each operator as a guide. Synthesis otherwise draws the whole netlist anew after any change,
 and the sign-off equivalence check of the ECO netlist, whose unchanged logic is release 1.0's, left 273 registers in
 multipliers undecided against a plain run; with the guide 387 of 392 operators are built as in release 1.0, and 38
-registers of two multipliers in band 2 (``u_weight_low`` ``product_ii_q`` and ``product_ir_q``) stay undecided there
-(``signoff/pending``). The equivalence checker proves the ECO netlist in two jobs (``make ECO=eco1 equiv``): the patched
-RTL against the reference netlist, and the reference netlist against the ECO netlist gate for gate, those 38 registers
-included. Their fan-in in the ECO netlist is also release 1.0's cell for cell (``make ECO=eco1 eco-same-cones``).
+registers of two multipliers in band 2 (``u_weight_low`` ``product_ii_q`` and ``product_ir_q``) stay undecided there,
+a pending row of release 1.1's sign-off. The equivalence checker proves the ECO netlist in two jobs: the patched RTL
+against the reference netlist, and the reference netlist against the ECO netlist gate for gate, those 38 registers
+included. Their fan-in in the ECO netlist is also release 1.0's cell for cell.
