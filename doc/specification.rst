@@ -990,6 +990,9 @@ wire loads and slews are assumed before layout. Each femtofarad more at every ga
 macros' clock energy does not depend on slew. Every figure that rests on the register files' typical-only views is an
 estimate.
 
+Run r23 measured 125.48 mW in ``func`` at TT, 74.37 mW of it in the register files and 8.54 mW in the clock tree, and
+117.07 and 141.21 mW at SS and FF, against release 1.1's 150.14 and 173.99 mW (run r22).
+
 Implementation figures
 ======================
 
