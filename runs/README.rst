@@ -35,6 +35,7 @@ r19    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r20    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r21    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r22    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r23    whole sign-off      +23.1     0    +5.2      n/a       0    99,884   16,086
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -100,9 +101,13 @@ The records:
   check for taps in release 1.1's bench.
 - ``r21_held_tap_sweeps_signoff.rst``: the same whole run with twelve more
   held tap sweeps at waits of 44 and 45 in release 1.1's bench, so that the
-  tightness check for taps rests on six trials. The README's figures come
+  tightness check for taps rests on six trials. Release 1.1's figures come
   from this run.
 - ``r22_release_1_1_rebuild.rst``: release 1.1 rebuilt by ``make release-1.1``
   from its release commit in a worktree, with r21's figures but for the
   ``lock`` item, and the power of both releases at SS and FF, the baselines
   of release 1.2's power corners step.
+- ``r23_release_1_2_signoff.rst``: release 1.2 from a clean checkout, SIGNOFF
+  PASS with every project check; the trials that changed the final hold
+  repair, the synthesis effort and the pin placement; its figures against
+  release 1.1. The README's figures come from this run.
