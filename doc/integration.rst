@@ -114,27 +114,29 @@ Release 1.1's tree and models are release 1.0's, whose ``clk`` latency at SS mov
      - 142
      - 35 to 37
      - 36
-   * - 1.2, to be filled
+   * - 1.2 (run r23)
      - SS, 0.63 V, 100 C
-     - run r23
-     - run r23
-     - run r23
-     - run r23
-   * - 1.2, to be filled
+     - 182 to 303
+     - 255
+     - 55 to 59
+     - 57
+   * - 1.2 (run r23)
      - TT
-     - run r23
-     - run r23
-     - run r23
-     - run r23
-   * - 1.2, to be filled
+     - 135 to 226
+     - 189
+     - 42 to 45
+     - 43
+   * - 1.2 (run r23)
      - FF
-     - run r23
-     - run r23
-     - run r23
-     - run r23
+     - 108 to 184
+     - 152
+     - 34 to 37
+     - 35
 
 In release 1.0 the spread of ``clk`` over the block's registers came from its gated branches (73.1 ps of skew at SS),
-while the registers at the ports lay within 8.3 ps of the mean at every corner (sign-off ``clocks``, run r13).
+while the registers at the ports lay within 8.3 ps of the mean at every corner (sign-off ``clocks``, run r13). In release
+1.2 the skew at SS is 62.0 ps and the registers at the ports lie within 26.6 ps of the mean (run r23), since the port gates
+hang the macros on earlier tree nodes and the tree is built again.
 
 .. list-table::
    :header-rows: 1
@@ -192,24 +194,24 @@ are:
      - 21.3 ps (``reg_wdata[1]``)
      - 260.5 ps (``b2_valid``)
      - 32.3 ps (``scan_out[3]``)
-   * - 1.2, to be filled
+   * - 1.2 (run r23)
      - SS
-     - run r23
-     - run r23
-     - run r23
-     - run r23
-   * - 1.2, to be filled
+     - 215.2 ps (``scan_in[7]``)
+     - 49.5 ps (``reg_wdata[7]``)
+     - 123.7 ps (``b0_valid``)
+     - 123.5 ps (``b1_sym_i[6]``)
+   * - 1.2 (run r23)
      - TT
-     - run r23
-     - run r23
-     - run r23
-     - run r23
-   * - 1.2, to be filled
+     - 278.3 ps (``scan_in[7]``)
+     - 27.5 ps (``reg_wdata[7]``)
+     - 190.0 ps (``b0_valid``)
+     - 77.0 ps (``scan_out[6]``)
+   * - 1.2 (run r23)
      - FF
-     - run r23
-     - run r23
-     - run r23
-     - run r23
+     - 311.7 ps (``scan_in[7]``)
+     - 16.4 ps (``reg_wdata[7]``)
+     - 225.6 ps (``b0_valid``)
+     - 50.6 ps (``scan_out[6]``)
 
 Pins
 ====
@@ -291,14 +293,15 @@ plus 3%. ``make power-corners`` fails where release 1.2 draws more than release 
      - 150.14 mW
      - 158.35 mW
      - 173.99 mW
-   * - 1.2, to be filled
-     - run r23
-     - run r23
-     - run r23
+   * - 1.2 (run r23)
+     - 117.07 mW
+     - 125.48 mW
+     - 141.21 mW
 
 The ``shift`` mode is not computed, since no bench run gives a shift workload. The register files' share rests on their
 typical Liberty views and is an estimate. In release 1.0 it came to 107.3 mW at every corner, 7.2 mW a macro (run r13),
-and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro.
+and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro. Release 1.2 gave 74.37 mW at TT
+(run r23).
 
 The static drop limit of 3% is shared between the levels. The block's analysis feeds the grid at the bump sites above it:
 each rail has a bump every 50 um both ways, ``VSS`` offset from ``VDD`` by 25 um, the pattern centred on the die, and every
@@ -315,9 +318,9 @@ drop from the bumps to the block's M9 straps adds to the block's and must stay w
    * - 1.0 and 1.1 (runs r13 and r21)
      - 1.26% (8.8 mV)
      - 1.39% (9.7 mV)
-   * - 1.2, to be filled
-     - run r23
-     - run r23
+   * - 1.2 (run r23)
+     - 0.85% (5.96 mV)
+     - 1.38% (9.64 mV)
 
 Spare cells
 ===========
@@ -370,9 +373,9 @@ the netlist. Release 1.2 is stitched again from its own placement, so its chain 
    * - 1.1 (run r21)
      - 2,426 in chains 0, 2, 5 and 6, 2,427 in chains 1, 3, 4 and 7
      - 2,350
-   * - 1.2, to be filled
-     - run r23
-     - run r23
+   * - 1.2 (run r23)
+     - 2,426 in chains 0, 2, 4 and 6, 2,427 in chains 1, 3, 5 and 7
+     - 2,349
 
 Earlier releases
 ================
