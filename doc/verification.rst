@@ -415,7 +415,8 @@ runs all of them after the command on the same build. Each was seen to fail once
      - ``tests/scan/run.sh``
      - the eight chains of the routed netlist traced from ``scan_in`` to ``scan_out``, their lengths and polarity, and a
        walking pattern shifted through each chain with both clocks at 10 ns
-     - a netlist with one broken stitch
+     - a netlist with one broken stitch, and a trial's final netlist with one chain flop taken off its chain or a
+       spare flop stripped of its ``spare_`` prefix (one flop on no chain)
    * - equivalence
      - ``make equiv``
      - the routed netlist against the RTL with ``scan_en`` held at 0, the macros compared at their pins
@@ -439,8 +440,9 @@ runs all of them after the command on the same build. Each was seen to fail once
      - ``make check-floorplan``, ``make check-route``
      - the placed design's regions, macros and pins, and the final database's router violations, unrouted nets, opens
        and extracted slack at both corners
-     - the route check on a final database without the router's report; the floorplan check was not shown failing in
-       this release
+     - the route check on a final database without the router's report; the floorplan check on copies of a trial's final
+       database with one chain flop taken off its chain, with a spare flop stripped of its ``spare_`` prefix (scan
+       balance, one flop off the chains each), and with one spare cell left unfixed and one spare input open
    * - hold-buffer classes
      - ``make hold-classes``
      - the hold buffers of the final layout at the fast corner, by the path that each serves; fails above 100 in the
@@ -452,8 +454,9 @@ runs all of them after the command on the same build. Each was seen to fail once
        fails above release 1.1's 150.14 mW at SS or 173.99 mW at FF (run r22), or where the log gives no figure
      - made-up logs of the power item, one at 160.2 mW at SS and one without a figure at FF
 
-The enable check counts an SRAM port as reached when the macro's pin registers and both of its clocks sit behind one clock
-gate and a replica reaches that gate's enable, since the wrapper registers the read and write enables beside the pins.
+The enable check counts an SRAM port as reached when a replica reaches the enable of the port's own clock gate and that
+of the one gate behind which every register driving the port's enable pin sits, since the wrapper registers the read and
+write enables beside the pins. The 30 port gates count among the clock-gate enables.
 Each band's host-access sequencer is clocked every cycle and its gates open on a host request, so those nine gates are not
 expected to be reached from a replica. A flop on ``clk`` that is neither behind a gate nor on the list of registers clocked
 every cycle, and that holds its value through a multiplexer, would count as a hold multiplexer; the build has none.
