@@ -2,6 +2,55 @@
 Moira-FDE release notes
 =======================
 
+Release 1.2
+===========
+
+Release 1.2 is built again from the RTL, with release 1.1's function, on release 1.0's outline, pins and pin order, so
+that the block drops into the chip with its LEF abstract unchanged. Run r23, one ``make signoff`` from a clean checkout of
+commit 49125de, gave SIGNOFF PASS with 29 checks passed, and every project check passed on the same build.
+
+Change
+------
+
+- The sources carry release 1.1's function: the symbol clip flags in ``STATUS`` and revision 1 in ``ID`` (0x4D460102 as
+  built). The register map is release 1.1's.
+- Each register-file macro port has its own clock gate in the wrapper, enabled by the wrapper's enable term and the
+  port's enable register, so ``rclk`` and ``wclk`` rise only at the edges at which the macro reads or writes. What the
+  wrapper's ports show is unchanged in every mode (specification, port clock gates).
+- The clock stage hangs both port gates of each macro on a tree node above the wrapper's gate, so that every macro leads
+  its pin registers by at least 25 ps at the fast corner, and reports the lead of each macro.
+- 1,035 spare cells in 69 clusters (inverters, buffers, NAND2, NOR2, AOI21, OAI21, XOR2, AO22 as a multiplexer, a scan
+  flop and both tie cells) are fixed in every placement region, before each macro's pin edge and beside each pin group,
+  off the scan chains, for a later metal-only change. The hand-off folder lists them in ``spare_cells.txt``.
+- Synthesis runs at high effort, the final hold repair mends only the ends below its margin, and the floorplan places
+  the pins from release 1.0's final DEF.
+- ``make release-1.0`` and ``make release-1.1`` build the earlier releases from their release commits (run r22).
+
+Sign-off figures
+----------------
+
+- Power in ``func`` 117.07 / 125.48 / 141.21 mW at SS / TT / FF (release 1.1: 150.14 / 158.35 / 173.99 mW, run r22), of
+  which the register files take 74.37 mW at TT (107.3 mW in release 1.0). The goal is at most 129.2 mW at TT, and the
+  power corners step holds SS and FF to release 1.1's figures.
+- Setup slack +23.1 / +207.1 / +238.5 ps in ``func`` at SS / TT / FF, +619.7 ps in ``shift`` at SS, hold slack +13.7 /
+  +9.4 / +5.2 ps, TNS 0.
+- 702 hold buffers, none at a macro input (release 1.0: 2,113, 1,020 of them at the macro inputs).
+- Static drop 1.38% on ``VSS`` and 0.85% on ``VDD``. 93,854 synthesized and 99,884 placed cells, 62.6% of the core at the
+  start; SLVT 10.7%; enable slack +101.5 ps over 279 endpoints with the 30 port gates; broadcast +132.1 ps.
+- Bench 12 runs, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95% caught, gate-level simulation of
+  the routed netlist passed; the equivalence checker proves the routed netlist equal to the RTL.
+- Chains of 2,426 and 2,427 flops; the 69 spare scan flops are on none.
+
+Open items
+----------
+
+- In the flow's own constraints at the fast corner, one ADC input register shows -3.2 ps of hold slack against the
+  flow's port budget, while the sign-off timing of the ``func`` constraints gives +5.2 ps (run r23).
+- The register files' timing and power rest on typical-only views and are estimates, their GDS cells are empty, the DRC
+  deck runs on sampled windows, one RC set serves every corner, and power is computed in ``func`` only.
+- Release 1.1's sign-off stays SIGNOFF OPEN on its pending ``tool:`` row, as written below.
+
+
 Release 1.1
 ===========
 
