@@ -173,7 +173,8 @@ Release 1.1 adds symbol clip flags to ``STATUS`` and the revision to ``ID``, mad
 cases E-1 to E-5 were found on the plan of the change and fixed in it. The cases C-1 to C-7 come from a
 reading of the requirements, the documents and the change by a reader with no part in it, who traced the RTL, the bench
 and the release 1.0 final DEF by hand and simulated nothing. V-1 was found later, in the gate-level runs. The bench run
-``status`` is the release 1.1 run of the top-level bench, and the ECO stage is ``flow/moira_fde/eco1.tcl``.
+``status`` is the release 1.1 run of the top-level bench, and the ECO stage was ``flow/moira_fde/eco1.tcl`` at release
+1.1's commit.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +342,7 @@ worked through.
        setup cost of the lead on the enable paths into the port gates is part of the derivation.
      - the equivalence checker on the routed netlist (``make equiv``), the locked bench on the final netlist (sign-off
        ``gatesim``), ``make hold-classes`` with its bounds, ``make check-targets`` on the 30 port gates and the clock
-       stage's lead report, in the run of record of release 1.2
+       stage's lead report, in run r23
    * - DR-22
      - Spare scan flops off the chains fail the scan checks: eight spare scan flops make the floorplan check's scan
        balance count eight flops more than the chains hold, and the chain tracer reports them on no chain, so CI and
@@ -358,7 +359,7 @@ worked through.
      - serious
      - The rebuild of release 1.1 from its release commit also runs the power corners, which gives the baselines, and
        release 1.2's power corners step in ``make signoff`` fails when a corner exceeds release 1.1's figure.
-     - run r22 (the baselines); ``make signoff`` with its power corners step in the run of record of release 1.2
+     - run r22 (the baselines); ``make signoff`` with its power corners step in run r23
    * - DR-24
      - A past release rebuilt in a worktree cannot repeat its lock verdict: release 1.1's commit holds release 1.0's
        bench in ``tb/``, the locked bench is release 1.1's, and from a worktree under ``build/`` the lock folder is not
