@@ -17,7 +17,7 @@ Verdicts
    SIGNOFF OPEN moira_fde_eco1 (not signed off): 28 passed; open: equiv; not applicable: lock, antenna, rebuilt, levels, faults
 
 Against r21 only the ``lock`` item differs. From the worktree the sign-off command finds no lock folder beside the project
-(``N/A lock: there is no ../shared/lock, so nothing was compared``), and the commit holds release 1.0's bench in ``tb/``,
+and gives the item as not applicable, and the commit holds release 1.0's bench in ``tb/``,
 which the locked copy, release 1.1's bench, no longer equals, so the item cannot repeat r21's result in either
 configuration. The ``record`` item, not applicable in r21, passed in both (20 of 20 figures within 2% of
 ``runs/signoff.csv``). Release 1.1's ``equiv`` item left the same 38 registers of band 2's ``u_weight_low`` undecided, the
