@@ -89,7 +89,9 @@ module mf_regport #(
     end
   end
 
-  // a new access starts only once the previous done level has fallen
+  // The forward level falls at the edge that first sees the done level, so that the clk side, whose reset clears its
+  // done level, never sees an acknowledged access presented again; a new access starts only once that done level has
+  // fallen.
   always_ff @(posedge reg_clk) begin
     if (reg_reset) begin
       port_state_q <= PORT_IDLE;
@@ -106,13 +108,13 @@ module mf_regport #(
         PORT_BUSY: begin
           if (done_sync) begin
             ack_q <= 1'b1;
+            forward_q <= 1'b0;
             port_state_q <= PORT_ACK;
           end
         end
         PORT_ACK: begin
           if (!request_q) begin
             ack_q <= 1'b0;
-            forward_q <= 1'b0;
             port_state_q <= PORT_DRAIN;
           end
         end
@@ -125,9 +127,11 @@ module mf_regport #(
     end
   end
 
-  // address and data are stable while the request is high; only the fields that some register uses are held
+  // The fields are taken at the edges at which the request itself is high, the edge that registers it included, since
+  // the host holds them stable only while the request is high; they stay from the rise of the forward level until the
+  // done level has fallen. Only the fields that some register uses are held.
   always_ff @(posedge reg_clk) begin
-    if (port_state_q == PORT_IDLE && request_q) begin
+    if (port_state_q == PORT_IDLE && reg_req) begin
       held_write_q <= reg_write;
       held_address_q <= reg_addr;
       held_data_q <= {reg_wdata[28:16], reg_wdata[11:0]};
