@@ -250,13 +250,17 @@ if {[llength $unlisted]} {
 }
 
 # broadcast
-# Scan inputs are left out, since the chains pass through the broadcast register.
+# Scan inputs are left out, since the chains pass through the broadcast register, and so are ports: a chain that ends on
+# a broadcast flop reaches its scan output, which carries no meaning in func and is timed against its port budget.
 set sources [get_cells -quiet $::flow::broadcast_sources]
 set endpoints {}
+set ports_left_out 0
 if {[llength $sources]} {
   set outputs [get_pins -of_objects $sources -filter "direction == output"]
   foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
-    if {[get_property $pin name] ne "SI"} {
+    if {[get_property $pin is_port]} {
+      incr ports_left_out
+    } elseif {[get_property $pin name] ne "SI"} {
       lappend endpoints $pin
     }
   }
@@ -276,6 +280,7 @@ foreach band $::flow::bands {
 set ok [expr {[llength $endpoints] > 0 && $bands_reached == [llength $::flow::bands] && [slack_ok $broadcast_worst]}]
 verdict broadcast $ok [format "%d endpoints from %d source flops in %d of %d bands, worst setup slack %s, limit 0 ps" \
   [llength $endpoints] [llength $sources] $bands_reached [llength $::flow::bands] [slack_text $broadcast_worst]]
+detail "ports left out: $ports_left_out"
 detail_patterns [names $endpoints]
 
 # utilization
