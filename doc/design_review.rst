@@ -57,7 +57,9 @@ folder under ``tests/unit``, and flow runs by their record under ``runs/``.
      - ``reg_rst_n`` low with ``rst_n`` high: a request raised during that reset is performed and acknowledged after it.
      - serious
      - ``reg_req`` is first registered in a flop cleared by the synchronized ``reg_rst_n``; the handshake returns to idle
-       only after the done level has fallen; no request is acknowledged while ``rst_n`` is asserted.
+       only after the done level has fallen; the forward level falls at the edge that first sees the done level, so an
+       access acknowledged before ``rst_n`` is asserted is never performed again; from three ``reg_clk`` cycles after
+       ``rst_n`` is asserted no request is acknowledged until the reset ends.
      - bench ``reset_reg`` and ``reset_main``
    * - DR-7
      - In a 200 x 100 um outline three stacked 33.6 um spectrum macros need 100.8 um, so each band stripe is shorter than its

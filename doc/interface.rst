@@ -103,16 +103,20 @@ ADC input
 A cycle in which ``adc_valid`` is high is an enabled cycle. Its word carries the next four samples of the stream, and the
 block consumes exactly one word per enabled cycle. In a cycle with ``adc_valid`` low the word is ignored and every datapath
 register, macro port and adaptation state of the block holds, so the outputs depend only on the sequence of valid words and
-never on where ``adc_valid`` drops. The first enabled cycle after reset carries the first sample of hop 0.
+never on where ``adc_valid`` drops. ``adc_valid`` is ignored up to and including the second rising edge of
+``clk`` after ``rst_n`` rises (the third if the reset synchronizer's first flop resolves late), so the source holds it low
+until then. The next enabled cycle carries the first sample of hop 0.
 
 Band outputs
 ============
 
 Each band transfers one symbol every two enabled cycles once it is running, eight per block, symbol 0 first. ``b*_valid`` is
-high only in enabled cycles, so each symbol is transferred exactly once, and the three bands transfer in the same cycles.
-``b*_sym_i`` and ``b*_sym_q`` are 0 after reset until the first transfer, and change at most once between two transfers
-of their band, when the next symbol is registered, so they hold each symbol until the next one. Block ``b`` (hops ``b - 1`` and ``b``) appears at the outputs a fixed number of enabled cycles after its first new sample
-entered (specification, latency). Block 0 never appears. A symbol is the derotated soft symbol of the specification.
+high only two cycles after a cycle with ``adc_valid`` high, so each symbol is transferred exactly once, and the three bands
+transfer in the same cycles. ``b*_sym_i`` and ``b*_sym_q`` are 0 after reset until the first transfer, and change at most
+once between two transfers of their band, when the next symbol is registered, so they hold each symbol until the next one.
+Symbol ``i`` of block ``j`` (hops ``j - 1`` and ``j``) is transferred two cycles after the enabled cycle that carries word
+``16 j + 99 + 2 i`` after reset, counting from word 0, which is 101 cycles after the block's first new word (word ``16 j``)
+while ``adc_valid`` stays high. Block 0 never appears. A symbol is the derotated soft symbol of the specification.
 
 Register port
 =============
@@ -125,8 +129,8 @@ The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` s
 ``reg_ack`` is high. ``reg_rdata`` changes only in the ``reg_clk`` cycle in which ``reg_ack`` rises: it then takes the read
 data of a read and 0 after a write, and holds that value until the next acknowledge (0 after reset). The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises the next request only
 after ``reg_ack`` has fallen. A request is first registered in ``reg_clk``, crosses into ``clk`` through two flops, and its
-completion crosses back through two flops, so a configuration access takes about three ``reg_clk`` cycles from request to
-acknowledge.
+completion crosses back through two flops. For a configuration, ``ID`` or ``STATUS`` access ``reg_ack`` therefore rises at
+the fifth or sixth rising edge of ``reg_clk`` after ``reg_req`` rises.
 
 Register map
 ------------
@@ -154,7 +158,7 @@ Register map
    * - 0x010 to 0x012
      - ``BAND_CONFIG`` of band 0 to 2
      - read and write
-     - bits 11:0 gain, bit 16 ``qam64``, bits 23:20 step, bit 28 freeze
+     - bits 11:0 gain, bit 16 ``qam64``, bits 23:20 step, bit 28 freeze, other bits read 0 and ignore writes
      - gain 0x100, ``qam64`` 0, step 3, freeze 1 (0x10300100)
    * - 0x100 + 32 b + m
      - ``TAP`` of band ``b``, bin ``m``
@@ -174,10 +178,13 @@ depends on where the write falls against the pipeline, within one block.
 Tap access
 ----------
 
-A ``TAP`` access is performed only when the band's freeze bit is set and its lane pair has no update in progress or pending.
+A ``TAP`` access is performed only when the band's freeze bit is set and the band has no update in progress or pending.
 A write then loads the accumulator of bin ``m`` with the tap in bits 23:12 and zeros below, and the tap in both tap banks. A
 read returns the accumulator's bits 23:12. Otherwise the access is refused: a write has no effect, a read returns 0, the
-band's refused access bit in ``STATUS`` is set, and the access is acknowledged as usual.
+band's refused access bit in ``STATUS`` is set, and the access is acknowledged without waiting for ``adc_valid``.
+
+An update latched before the freeze write ends its writes within 32 enabled cycles of that write, so a tap access whose
+``reg_req`` rises 32 or more enabled cycles after the freeze write's ``reg_ack`` rose is performed.
 
 A performed tap access uses the band's macros, which advance only in enabled cycles. Its acknowledge therefore waits while
 ``adc_valid`` is low and follows a few enabled cycles after the request reaches ``clk``. Configuration, ``ID`` and ``STATUS``
@@ -226,15 +233,15 @@ Meeting requests
    * - Requests
      - Outcome
    * - Host tap access and a lane update of the same band
-     - Never meet: the access is refused unless the band is frozen and its lanes idle, and the lanes start no update while
-       frozen.
+     - Never meet: the access is refused unless the band is frozen and has no update in progress or pending, and no update
+       is latched while the band is frozen.
    * - Host tap write and the multiply reading the same band's taps
      - The write lands in both banks at once, so blocks whose multiply overlaps the write may use old taps for some bins and
        new taps for others. Blocks whose multiply starts after the acknowledge use the new taps.
    * - ``BAND_CONFIG`` write and a block boundary of a stage
      - The new value applies from the next boundary of that stage; the current block keeps the old value.
    * - Freeze set while an update is in its 16-cycle write window
-     - The update in progress completes; the freeze governs the updates whose windows start after it.
+     - The update in progress completes, and the freeze governs the updates latched after it.
    * - ``STATUS`` write and a set of a ``STATUS`` bit in the same ``clk`` cycle
      - The bits written with 1 clear, and a bit set in that cycle stays set. This holds for every ``STATUS`` bit. A clipped
        symbol can meet any ``STATUS`` write (symbol clip). A refused access can meet one only while a
@@ -250,10 +257,12 @@ Both resets must be asserted at power-up, since neither defines the other domain
 least three cycles of its own clock, which its two synchronizer flops and the first register behind them need.
 
 ``rst_n`` asserted (low) resets the ``clk`` domain: the datapath stops, ``b*_valid`` falls within three cycles and stays
-low, every configuration register returns to its reset value, ``STATUS`` clears with its clip bits, and the register port
-acknowledges no request. A request raised or pending during this reset is performed after the reset ends and then
-acknowledged. Macro contents, including the taps, are undefined after it. Traffic starts again with hop 0 at the first
-enabled cycle after the reset ends, and symbols are valid from block 1 once taps are loaded.
+low, every configuration register returns to its reset value, and ``STATUS`` clears with its clip bits. An access whose
+``reg_ack`` rose before ``rst_n`` is asserted is never performed again, even while its request is still high. An access
+whose ``reg_ack`` rises within three ``reg_clk`` cycles after ``rst_n`` is asserted may have been performed before the
+reset, after it, or both. Every other request raised or pending during this reset is performed after the reset ends and
+then acknowledged. Macro contents, including the taps, are undefined after the reset. Traffic starts again with hop 0
+(ADC input), and symbols are valid from block 1 once taps are loaded.
 
 ``reg_rst_n`` asserted alone resets only the ``reg_clk`` side of the register port: ``reg_ack`` falls, a request in flight
 is dropped without an acknowledge, and ``reg_req`` is ignored while the reset lasts. The datapath, the configuration

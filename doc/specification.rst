@@ -225,10 +225,11 @@ per component, where the product is a left shift for ``step <= 8`` and ``rshift(
 
 An update from block ``b`` is applied from the multiply of block ``b + 6`` on. Its 16 accumulator and tap writes fill the 16
 enabled cycles that start at the band's block boundary ``b + 5``, and the tap bank flips at boundary ``b + 6``, so every
-applied tap set comes from exactly one update. The freeze bit and the step in force at boundary ``b + 4`` govern that update, since its accumulator reads start a few
-cycles before boundary ``b + 5``.
+applied tap set comes from exactly one update. The update is latched at boundary ``b + 4``, and the freeze bit and the step
+in force there govern it, since its accumulator reads start a few cycles before boundary ``b + 5``.
 Freeze stops every accumulator write, tap write and bank change, and it comes out of reset set. Gain takes effect at the
-block boundary of the multiply, and the QAM order when the slicer starts a block, so a block never mixes two settings.
+block boundary of the multiply, and the QAM order in force at ``B(j) + 31`` governs the decisions of block ``j`` (pipeline
+and latency), so a block never mixes two settings.
 
 Block 0 is the first block after reset. Its previous hop was never written, so its symbols are never valid and it never
 updates the taps. Symbols are valid from block 1, and their values are defined once the host has loaded the taps.
@@ -389,11 +390,13 @@ one is written, so every bank sees one write and one read per cycle (finding DR-
 Host access to taps
 -------------------
 
-The host reaches the taps and accumulators only while the band is frozen and its lane pair is idle, when the lanes leave the
-ports free. A host tap write also writes the accumulator (the tap in bits 23:12, zeros below) and the tap in both banks. A host
-read is served from the accumulator. While the band is not frozen a tap access has no effect, a read returns zero, and a
-sticky status bit records the refusal. A tap access uses the macros, so it completes only in enabled cycles and its
-acknowledge waits while ``adc_valid`` is low.
+The host reaches the taps and accumulators only while the band is frozen and has no update in progress or pending, when
+the lanes leave its ports free. A host tap write also writes the accumulator (the tap in bits 23:12, zeros below) and the
+tap in both banks. A host read is served from the accumulator. Such a tap access uses the macros, so it completes only in
+enabled cycles and its acknowledge waits while ``adc_valid`` is low. Any other tap access is refused. It has no effect, a
+read returns zero, a sticky status bit records the refusal, and it is acknowledged without waiting for ``adc_valid``. An
+update latched before the freeze write ends its writes within 32 enabled cycles of that write, so a tap access whose
+``reg_req`` rises 32 or more enabled cycles after the freeze write's ``reg_ack`` rose is performed.
 
 Clocks, enable, reset and modes
 ===============================
@@ -412,7 +415,7 @@ replica reaches each SRAM port through the enables of the wrapper's gate and of 
 registers, the reset synchronizers, the register port, the configuration registers and each band's host-access sequencer
 are clocked every cycle, so reset and register accesses work while ``adc_valid`` is low. The sequencer's own gates open
 on a host request, since a request can come in any cycle. Band outputs are valid only in enabled cycles (``b*_valid`` is
-the output register ANDed with the replica), so each symbol is transferred exactly once.
+the output register ANDed with the band's output replica), so each symbol is transferred exactly once.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +433,9 @@ the output register ANDed with the replica), so each symbol is transferred exact
    * - 4 to 6
      - bands 0 to 2
    * - 7 to 9
-     - lane pairs 0 to 2 (7 alone with two lanes)
+     - band output registers 0 to 2
+   * - 10 to 12
+     - lane pairs 0 to 2 (10 alone with two lanes)
 
 Resets
 ------
@@ -459,8 +464,11 @@ chains small. The ``reg_clk`` flops sit at the tail of one chain behind a lockup
 Pipeline and latency
 ====================
 
-Every figure below counts enabled cycles, since the datapath advances only in them. The bench's workload run measures the
-sum at the ports.
+Every figure below counts enabled cycles, since the datapath advances only in them, except the input and enable registers,
+whose two cycles are ``clk`` cycles because those registers are clocked every cycle. Symbol ``i`` of block ``j`` is
+therefore transferred two cycles after the enabled cycle that carries word ``16 j + 99 + 2 i`` after reset, which is 101
+cycles after the block's first new word while ``adc_valid`` stays high (interface document, band outputs). The bench's
+workload run measures the sum at the ports.
 
 .. list-table:: First new sample of a block to its first symbol
    :header-rows: 1
