@@ -308,10 +308,10 @@ reset-x:
 # unit benches and the scan shift of the routed netlist in the simulator, each
 # in the build folder; UNIT_OPTIONS=--corrupt runs a bench on its bad input,
 # which must fail
-.PHONY: unit-fft unit-frontend unit-band unit-lanes unit-sram scan-shift
+.PHONY: unit-fft unit-frontend unit-band unit-lanes unit-sram unit-regport scan-shift
 unit-fft:
 	$(MAKE) -f tests/unit/fft/Makefile test OUT=$(abspath $(BUILD))/unit/fft
-unit-frontend unit-band unit-lanes unit-sram:
+unit-frontend unit-band unit-lanes unit-sram unit-regport:
 	BUILD_DIR=$(abspath $(BUILD))/unit/$(@:unit-%=%) sh tests/unit/$(@:unit-%=%)/run.sh $(UNIT_OPTIONS)
 scan-shift: $(FINAL_DB)
 	SCAN_NETLIST=$(FINAL_DIR)/$(DESIGN).v SCAN_BUILD=$(BUILD)/scan_shift sh tests/scan/run.sh

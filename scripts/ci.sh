@@ -28,6 +28,7 @@ simulations() {
   step unit-band make unit-band BUILD="$build"
   step unit-lanes make unit-lanes BUILD="$build"
   step unit-sram make unit-sram BUILD="$build"
+  step unit-regport make unit-regport BUILD="$build"
   step reset-x make reset-x BUILD="$build"
 }
 

@@ -1,0 +1,637 @@
+`timescale 1ps / 1fs
+
+module regport_tb;
+
+  localparam int LANES = 6;
+  localparam realtime CLK_PERIOD = 709.0;
+  localparam realtime CLK_FIRST_RISE = 354.5;
+  localparam realtime REG_HALF = 2500.0;
+  localparam realtime REG_PERIOD = 5000.0;
+  localparam int ACK_TIMEOUT = 60;
+  localparam logic [31:0] ID_VALUE = 32'h4D46_0106;
+  localparam logic [31:0] CONFIG_RESET = 32'h1030_0100;
+  localparam logic [9:0] ID_ADDRESS = 10'h000;
+  localparam logic [9:0] CONFIG_ADDRESS = 10'h010;
+  localparam logic [9:0] TAP_ADDRESS = 10'h100;
+
+  // written to band 1 by the cases
+  localparam logic [31:0] CASE_A_WORD = 32'h1081_025B;
+  localparam logic [31:0] CASE_B_WORD = 32'h0091_05A5;
+  localparam logic [31:0] CASE_D_WORD = 32'h00A1_0321;
+
+  // fields the host drives while reg_req is low
+  localparam logic [9:0] IDLE_ADDRESS = 10'h011;
+  localparam logic [31:0] IDLE_DATA = 32'h00F1_0ABC;
+
+  localparam int SANITY = 0;
+  localparam int CASE_A = 1;
+  localparam int CASE_B = 2;
+  localparam int CASE_C = 3;
+  localparam int CASE_D = 4;
+  localparam int CASES = 5;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        reg_clk = 1'b0;
+  logic        reg_rst_n = 1'b0;
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b1;
+  logic [9:0]  reg_addr = IDLE_ADDRESS;
+  logic [31:0] reg_wdata = IDLE_DATA;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+
+  logic [35:0] gain;
+  logic [2:0]  qam64;
+  logic [11:0] step;
+  logic [2:0]  freeze;
+  logic [2:0]  host_request;
+  logic        host_write;
+  logic [4:0]  host_bin;
+  logic [23:0] host_write_data;
+  logic [2:0]  host_done = '0;
+  logic [2:0]  host_refused = '0;
+  logic [71:0] host_read_data = '0;
+
+  // reset synchronizers as at the top level
+  logic rst_n_sync;
+  logic reg_rst_n_sync;
+
+  mf_sync u_reset_sync (
+    .clk(clk),
+    .d  (rst_n),
+    .q  (rst_n_sync)
+  );
+
+  mf_sync u_reg_reset_sync (
+    .clk(reg_clk),
+    .d  (reg_rst_n),
+    .q  (reg_rst_n_sync)
+  );
+
+  mf_regport #(
+    .LANES(LANES)
+  ) u_regport (
+    .reg_clk        (reg_clk),
+    .reg_reset      (~reg_rst_n_sync),
+    .reg_req        (reg_req),
+    .reg_write      (reg_write),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .clk            (clk),
+    .reset          (~rst_n_sync),
+    .gain           (gain),
+    .qam64          (qam64),
+    .step           (step),
+    .freeze         (freeze),
+    .host_request   (host_request),
+    .host_write     (host_write),
+    .host_bin       (host_bin),
+    .host_write_data(host_write_data),
+    .host_done      (host_done),
+    .host_refused   (host_refused),
+    .host_read_data (host_read_data),
+    .symbol_clip    (3'b000)
+  );
+
+  // clocks
+  always #(CLK_PERIOD / 2.0) clk = ~clk;
+
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) clk_rise_time = $realtime;
+
+  // a stretch of one low phase moves reg_clk against clk
+  realtime reg_clk_stretch = 0.0;
+
+  initial begin
+    #1234.5;
+    forever begin
+      reg_clk = 1'b1;
+      #REG_HALF;
+      reg_clk = 1'b0;
+      #REG_HALF;
+      if (reg_clk_stretch > 0.0) begin
+        #(reg_clk_stretch);
+        reg_clk_stretch = 0.0;
+      end
+    end
+  end
+
+  function automatic realtime clk_phase(realtime when);
+    realtime offset;
+    offset = when - CLK_FIRST_RISE;
+    return offset - CLK_PERIOD * $floor(offset / CLK_PERIOD);
+  endfunction
+
+  // called in a low phase of reg_clk, puts the next rising edge target ps after a clk rising edge
+  task automatic set_phase(input realtime target);
+    realtime next_rise;
+    @(negedge reg_clk);
+    next_rise = $realtime + REG_HALF;
+    reg_clk_stretch = clk_phase(target - clk_phase(next_rise) + CLK_PERIOD);
+  endtask
+
+  // successive trials step the phase by 0.618 of a clk period
+  int phase_index = 0;
+
+  function automatic realtime next_phase();
+    phase_index++;
+    return clk_phase(17.3 + 438.17 * phase_index);
+  endfunction
+
+  // tap stub, answers a few clk cycles after each request
+  logic [23:0] tap_memory [3][32];
+  int          stub_wait [3];
+  logic [2:0]  stub_refuse;
+
+  initial begin
+    for (int band = 0; band < 3; band++) begin
+      stub_wait[band] = 0;
+      for (int bin = 0; bin < 32; bin++) begin
+        tap_memory[band][bin] = '0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (int band = 0; band < 3; band++) begin
+      host_done[band] <= 1'b0;
+      host_refused[band] <= 1'b0;
+      if (host_request[band]) begin
+        stub_wait[band] = 4;
+        stub_refuse[band] = ~freeze[band];
+        if (freeze[band] && host_write) begin
+          tap_memory[band][host_bin] = host_write_data;
+        end
+        host_read_data[24*band+:24] <= freeze[band] ? tap_memory[band][host_bin] : 24'd0;
+      end else if (stub_wait[band] > 0) begin
+        stub_wait[band] = stub_wait[band] - 1;
+        if (stub_wait[band] == 0) begin
+          host_done[band] <= 1'b1;
+          host_refused[band] <= stub_refuse[band];
+        end
+      end
+    end
+  end
+
+  // results
+  int current_case = SANITY;
+  int case_failures [CASES];
+  int case_trials [CASES];
+  int failures = 0;
+
+  initial begin
+    for (int index = 0; index < CASES; index++) begin
+      case_failures[index] = 0;
+      case_trials[index] = 0;
+    end
+  end
+
+  task automatic fail(input string message);
+    $error("%s", message);
+    failures++;
+    case_failures[current_case]++;
+  endtask
+
+  // an acknowledge must answer a request in flight
+  logic    awaiting_ack = 1'b0;
+  realtime ack_rise_time = 0.0;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    if (!awaiting_ack) begin
+      fail($sformatf("reg_ack rose at %0.3f ns with no request in flight", $realtime / 1000.0));
+    end
+    awaiting_ack = 1'b0;
+  end
+
+  // configuration outputs against the expected words
+  function automatic logic [31:0] config_word(input int band);
+    return {3'd0, freeze[band], 4'd0, step[4*band+:4], 3'd0, qam64[band], 4'd0, gain[12*band+:12]};
+  endfunction
+
+  logic        config_watch = 1'b0;
+  logic [31:0] config_expected [3];
+  logic        config_bad = 1'b0;
+  int          config_bad_band;
+  logic [31:0] config_bad_word;
+  realtime     config_bad_time;
+
+  always @(negedge clk) begin
+    if (config_watch && !config_bad) begin
+      for (int band = 0; band < 3; band++) begin
+        if (!config_bad && config_word(band) != config_expected[band]) begin
+          config_bad = 1'b1;
+          config_bad_band = band;
+          config_bad_word = config_word(band);
+          config_bad_time = $realtime;
+        end
+      end
+    end
+  end
+
+  task automatic watch_config(input logic [31:0] band0, input logic [31:0] band1, input logic [31:0] band2);
+    config_expected[0] = band0;
+    config_expected[1] = band1;
+    config_expected[2] = band2;
+    config_bad = 1'b0;
+    config_watch = 1'b1;
+  endtask
+
+  task automatic end_watch(input string trial);
+    config_watch = 1'b0;
+    if (config_bad) begin
+      fail($sformatf("%s: band %0d configuration outputs 0x%08h at %0.3f ns, expected 0x%08h", trial, config_bad_band,
+                     config_bad_word, config_bad_time / 1000.0, config_expected[config_bad_band]));
+    end
+  endtask
+
+  // host, acting at falling edges of reg_clk
+  task automatic raise(input logic write, input logic [9:0] address, input logic [31:0] data);
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    awaiting_ack = 1'b1;
+  endtask
+
+  task automatic lower();
+    reg_req = 1'b0;
+    reg_write = 1'b1;
+    reg_addr = IDLE_ADDRESS;
+    reg_wdata = IDLE_DATA;
+  endtask
+
+  // returns at the falling edge after reg_ack rose, edges counts the rising edges since the request
+  task automatic wait_ack(output int edges, output logic acked);
+    edges = 0;
+    acked = 1'b0;
+    while (!acked && edges < ACK_TIMEOUT) begin
+      @(posedge reg_clk);
+      edges++;
+      @(negedge reg_clk);
+      acked = reg_ack;
+    end
+  endtask
+
+  task automatic wait_ack_low(input string trial);
+    int cycles;
+    cycles = 0;
+    while (reg_ack && cycles < ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      cycles++;
+    end
+    if (reg_ack) begin
+      fail($sformatf("%s: reg_ack still high %0d reg_clk cycles after reg_req fell", trial, ACK_TIMEOUT));
+    end
+  endtask
+
+  task automatic access(input string trial, input logic write, input logic [9:0] address, input logic [31:0] data,
+                        output logic [31:0] read_data, output int edges, output logic acked);
+    raise(write, address, data);
+    wait_ack(edges, acked);
+    read_data = reg_rdata;
+    if (!acked) begin
+      fail($sformatf("%s: no reg_ack for the %s of 0x%03h within %0d reg_clk cycles", trial, write ? "write" : "read",
+                     address, ACK_TIMEOUT));
+      awaiting_ack = 1'b0;
+    end else if (write && read_data != 32'd0) begin
+      fail($sformatf("%s: reg_rdata 0x%08h after a write, expected 0", trial, read_data));
+    end
+    lower();
+    wait_ack_low(trial);
+  endtask
+
+  task automatic write_word(input string trial, input logic [9:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    int          edges;
+    logic        acked;
+    access(trial, 1'b1, address, data, read_data, edges, acked);
+  endtask
+
+  task automatic read_check(input string trial, input logic [9:0] address, input logic [31:0] expected);
+    logic [31:0] read_data;
+    int          edges;
+    logic        acked;
+    access(trial, 1'b0, address, 32'd0, read_data, edges, acked);
+    if (acked && read_data != expected) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", trial, address, read_data, expected));
+    end
+  endtask
+
+  // rst_n pulse of a given length, starting after a delay
+  realtime reset_time;
+
+  task automatic pulse_rst_n(input realtime delay, input int cycles);
+    #(delay);
+    rst_n = 1'b0;
+    reset_time = $realtime;
+    #(CLK_PERIOD * cycles);
+    rst_n = 1'b1;
+  endtask
+
+  // sanity, no resets
+  int edge_histogram [ACK_TIMEOUT + 1];
+
+  task automatic sanity_access(input logic write, input logic [9:0] address, input logic [31:0] data,
+                               input logic [31:0] expected);
+    logic [31:0] read_data;
+    int          edges;
+    logic        acked;
+    string       trial;
+    trial = $sformatf("sanity %s 0x%03h", write ? "write" : "read", address);
+    access(trial, write, address, data, read_data, edges, acked);
+    case_trials[SANITY]++;
+    if (acked) begin
+      edge_histogram[edges]++;
+      if (!write && read_data != expected) begin
+        fail($sformatf("%s: read 0x%08h, expected 0x%08h", trial, read_data, expected));
+      end
+    end
+  endtask
+
+  task automatic run_sanity();
+    logic [31:0] words [3];
+    current_case = SANITY;
+    words[0] = 32'h10F1_0ABC;
+    words[1] = 32'h0050_0123;
+    words[2] = 32'h1070_0FFF;
+    for (int count = 0; count <= ACK_TIMEOUT; count++) begin
+      edge_histogram[count] = 0;
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      set_phase(next_phase());
+      for (int band = 0; band < 3; band++) begin
+        sanity_access(1'b1, CONFIG_ADDRESS + 10'(band), words[band] ^ {20'd0, 12'(trial)}, 32'd0);
+      end
+      for (int band = 0; band < 3; band++) begin
+        sanity_access(1'b0, CONFIG_ADDRESS + 10'(band), 32'd0, words[band] ^ {20'd0, 12'(trial)});
+        if (config_word(band) != (words[band] ^ {20'd0, 12'(trial)})) begin
+          fail($sformatf("sanity: band %0d configuration outputs 0x%08h, expected 0x%08h", band, config_word(band),
+                         words[band] ^ {20'd0, 12'(trial)}));
+        end
+      end
+      sanity_access(1'b0, ID_ADDRESS, 32'd0, ID_VALUE);
+    end
+
+    // unlisted address, and a tap of frozen band 0 through the stub
+    sanity_access(1'b1, 10'h020, 32'hFFFF_FFFF, 32'd0);
+    sanity_access(1'b0, 10'h020, 32'd0, 32'd0);
+    sanity_access(1'b1, TAP_ADDRESS + 10'd5, 32'h0456_0123, 32'd0);
+    sanity_access(1'b0, TAP_ADDRESS + 10'd5, 32'd0, 32'h0456_0123);
+
+    $display("sanity: %0d accesses, %0d failures", case_trials[SANITY], case_failures[SANITY]);
+    for (int count = 0; count <= ACK_TIMEOUT; count++) begin
+      if (edge_histogram[count] > 0) begin
+        $display("sanity: acknowledge at rising edge %0d after reg_req rose in %0d accesses", count,
+                 edge_histogram[count]);
+      end
+    end
+  endtask
+
+  // A, dropped request with later fields
+  task automatic run_case_a(input int trials);
+    current_case = CASE_A;
+    for (int trial = 0; trial < trials; trial++) begin
+      string   name;
+      int      gap;
+      int      hold;
+      realtime phase;
+      int      failures_before;
+      failures_before = case_failures[CASE_A];
+      gap = trial % 4;
+      hold = 3 + trial / 4;
+      name = $sformatf("A trial %0d", trial);
+      set_phase(next_phase());
+      write_word(name, CONFIG_ADDRESS + 10'd1, CASE_A_WORD);
+      if (config_word(1) != CASE_A_WORD) begin
+        fail($sformatf("%s: band 1 configuration outputs 0x%08h after the write, expected 0x%08h", name,
+                       config_word(1), CASE_A_WORD));
+      end
+      watch_config(config_word(0), CASE_A_WORD, config_word(2));
+
+      // the read starts 0 to 3 idle cycles after reg_ack fell
+      repeat (gap) @(negedge reg_clk);
+      raise(1'b0, ID_ADDRESS, 32'd0);
+      @(posedge reg_clk);
+      phase = clk_phase($realtime);
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+      lower();
+      awaiting_ack = 1'b0;
+      repeat (hold) @(negedge reg_clk);
+      reg_rst_n = 1'b1;
+      #(80.0 * CLK_PERIOD);
+
+      read_check(name, CONFIG_ADDRESS + 10'd1, CASE_A_WORD);
+      end_watch(name);
+      case_trials[CASE_A]++;
+      $display("%s: phase %0.1f ps, %0d idle cycles before the read, reg_rst_n low %0d cycles, %s", name, phase, gap,
+               hold, case_failures[CASE_A] == failures_before ? "pass" : "FAIL");
+    end
+  endtask
+
+  // B and C, rst_n after the acknowledge of a write, with reg_req held 0 to 4 cycles past it
+  task automatic run_after_ack(input int trial, input int hold, input realtime delay);
+    string       name;
+    realtime     phase;
+    realtime     release_time;
+    realtime     lag;
+    int          edges;
+    logic        acked;
+    int          failures_before;
+    int          which;
+    which = hold == 0 ? CASE_B : CASE_C;
+    current_case = which;
+    failures_before = case_failures[which];
+    name = $sformatf("%s trial %0d", hold == 0 ? "B" : "C", trial);
+    set_phase(next_phase());
+
+    raise(1'b1, CONFIG_ADDRESS + 10'd1, CASE_B_WORD);
+    @(posedge reg_clk);
+    phase = clk_phase($realtime);
+    @(negedge reg_clk);
+    wait_ack(edges, acked);
+    if (!acked) begin
+      fail($sformatf("%s: no reg_ack for the write", name));
+      awaiting_ack = 1'b0;
+    end
+    if (config_word(1) != CASE_B_WORD) begin
+      fail($sformatf("%s: band 1 configuration outputs 0x%08h at reg_ack, expected 0x%08h", name, config_word(1),
+                     CASE_B_WORD));
+    end
+
+    fork
+      pulse_rst_n(delay, 4);
+      begin
+        repeat (hold) @(negedge reg_clk);
+        lower();
+      end
+    join
+    release_time = $realtime;
+    lag = reset_time - ack_rise_time;
+    if (lag <= 0.0) begin
+      fail($sformatf("%s: rst_n fell before reg_ack rose", name));
+    end
+    watch_config(CONFIG_RESET, CONFIG_RESET, CONFIG_RESET);
+    wait_ack_low(name);
+    #(release_time + 150.0 * CLK_PERIOD - $realtime);
+
+    read_check(name, CONFIG_ADDRESS + 10'd1, CONFIG_RESET);
+    end_watch(name);
+    case_trials[which]++;
+    $display("%s: phase %0.1f ps, reg_req held %0d cycles past reg_ack, rst_n %0.2f ns after the next falling edge, %0.2f ns after reg_ack, %s",
+             name, phase, hold, delay / 1000.0, lag / 1000.0,
+             case_failures[which] == failures_before ? "pass" : "FAIL");
+  endtask
+
+  // D, rst_n pulse while a write is pending
+  int d_before_ack = 0;
+  int d_inside = 0;
+  int d_outside = 0;
+  int d_inside_written = 0;
+
+  task automatic run_case_d(input int trial, input realtime delay, input int cycles);
+    string       name;
+    realtime     phase;
+    realtime     request_time;
+    realtime     lag;
+    int          edges;
+    logic        acked;
+    logic [31:0] read_data;
+    int          failures_before;
+    string       window;
+    current_case = CASE_D;
+    failures_before = case_failures[CASE_D];
+    name = $sformatf("D trial %0d", trial);
+    set_phase(next_phase());
+
+    raise(1'b1, CONFIG_ADDRESS + 10'd1, CASE_D_WORD);
+    request_time = $realtime;
+    fork
+      pulse_rst_n(delay, cycles);
+      begin
+        @(posedge reg_clk);
+        phase = clk_phase($realtime);
+        wait_ack(edges, acked);
+      end
+    join
+    lag = ack_rise_time - reset_time;
+    if (!acked) begin
+      fail($sformatf("%s: no reg_ack within %0d reg_clk cycles", name, ACK_TIMEOUT));
+      awaiting_ack = 1'b0;
+      window = "none";
+    end
+    lower();
+    wait_ack_low(name);
+    #(reset_time + cycles * CLK_PERIOD + 150.0 * CLK_PERIOD - $realtime);
+
+    access(name, 1'b0, CONFIG_ADDRESS + 10'd1, 32'd0, read_data, edges, acked);
+    if (config_word(1) != read_data) begin
+      fail($sformatf("%s: band 1 configuration outputs 0x%08h, read 0x%08h", name, config_word(1), read_data));
+    end
+    if (config_word(0) != CONFIG_RESET || config_word(2) != CONFIG_RESET) begin
+      fail($sformatf("%s: bands 0 and 2 configuration outputs 0x%08h and 0x%08h, expected 0x%08h", name,
+                     config_word(0), config_word(2), CONFIG_RESET));
+    end
+    if (window != "none") begin
+      if (lag < 0.0) begin
+        window = "reg_ack before rst_n";
+        d_before_ack++;
+        if (read_data != CONFIG_RESET) begin
+          fail($sformatf("%s: reg_ack rose before rst_n and band 1 reads 0x%08h, expected 0x%08h", name, read_data,
+                         CONFIG_RESET));
+        end
+      end else if (lag <= 3.0 * REG_PERIOD) begin
+        window = "reg_ack within 3 cycles";
+        d_inside++;
+        if (read_data == CASE_D_WORD) begin
+          d_inside_written++;
+        end else if (read_data != CONFIG_RESET) begin
+          fail($sformatf("%s: band 1 reads 0x%08h, expected 0x%08h or 0x%08h", name, read_data, CASE_D_WORD,
+                         CONFIG_RESET));
+        end
+      end else begin
+        window = "reg_ack after 3 cycles";
+        d_outside++;
+        if (read_data != CASE_D_WORD) begin
+          fail($sformatf("%s: band 1 reads 0x%08h after a write acknowledged %0.2f ns after rst_n, expected 0x%08h",
+                         name, read_data, lag / 1000.0, CASE_D_WORD));
+        end
+      end
+    end
+    case_trials[CASE_D]++;
+    $display("%s: phase %0.1f ps, rst_n %0.2f ns after reg_req for %0d cycles, reg_ack %0.2f ns after rst_n (%s), reads 0x%08h, %s",
+             name, phase, (reset_time - request_time) / 1000.0, cycles, lag / 1000.0, window, read_data,
+             case_failures[CASE_D] == failures_before ? "pass" : "FAIL");
+  endtask
+
+  function automatic string verdict(input int which);
+    return case_failures[which] == 0 ? "PASS" : "FAIL";
+  endfunction
+
+  initial begin
+    // both resets at power-up
+    repeat (10) @(negedge reg_clk);
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (10) @(negedge reg_clk);
+    for (int band = 0; band < 3; band++) begin
+      if (config_word(band) != CONFIG_RESET) begin
+        fail($sformatf("band %0d configuration outputs 0x%08h after reset, expected 0x%08h", band, config_word(band),
+                       CONFIG_RESET));
+      end
+    end
+    if (reg_ack || reg_rdata != 32'd0) begin
+      fail($sformatf("reg_ack %0b and reg_rdata 0x%08h after reset, expected 0 and 0", reg_ack, reg_rdata));
+    end
+
+    run_sanity();
+    run_case_a(12);
+
+    current_case = CASE_B;
+    for (int trial = 0; trial < 15; trial++) begin
+      run_after_ack(trial, 0, 500.0 * (trial % 5));
+    end
+
+    current_case = CASE_C;
+    for (int trial = 0; trial < 12; trial++) begin
+      int hold;
+      hold = 2 + trial % 3;
+      run_after_ack(trial, hold, REG_PERIOD * hold * (0.1 + 0.27 * (trial / 3)));
+    end
+
+    for (int trial = 0; trial < 20; trial++) begin
+      run_case_d(trial, 300.0 + 1070.0 * trial, 3 + trial % 3);
+    end
+    $display("D: %0d trials with reg_ack within 3 reg_clk cycles of rst_n (%0d of them written), %0d after, %0d before rst_n",
+             d_inside, d_inside_written, d_outside, d_before_ack);
+
+    $display("sanity: %0d accesses, %s", case_trials[SANITY], verdict(SANITY));
+    $display("A: %0d trials, %0d failures, %s", case_trials[CASE_A], case_failures[CASE_A], verdict(CASE_A));
+    $display("B: %0d trials, %0d failures, %s", case_trials[CASE_B], case_failures[CASE_B], verdict(CASE_B));
+    $display("C: %0d trials, %0d failures, %s", case_trials[CASE_C], case_failures[CASE_C], verdict(CASE_C));
+    $display("D: %0d trials, %0d failures, %s", case_trials[CASE_D], case_failures[CASE_D], verdict(CASE_D));
+    if (d_inside == 0 || d_outside == 0) begin
+      current_case = CASE_D;
+      fail("D: the sweep did not reach both sides of the three-cycle window");
+    end
+    if (failures == 0) begin
+      $display("REGPORT UNIT PASS");
+      $finish;
+    end else begin
+      $fatal(1, "register port bench: %0d failures", failures);
+    end
+  end
+
+  // watchdog
+  initial begin
+    #100us;
+    $fatal(1, "register port bench: watchdog");
+  end
+
+endmodule
