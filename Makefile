@@ -1,8 +1,8 @@
 DESIGN ?= moira_fde
 THREADS ?= 8
 
-# release 1.2: the whole flow again from the RTL, on release 1.0's outline and pins
-RELEASE := 1.2
+# release 1.3: the whole flow again from the RTL, on release 1.0's outline and pins
+RELEASE := 1.3
 
 RTL_DIR ?= rtl
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
@@ -166,7 +166,7 @@ HANDOFF_MODEL_FILES := $(notdir $(wildcard model/mfmodel/*.py))
 HANDOFF_MODEL := $(addprefix $(HANDOFF_DIR)/model/mfmodel/,$(HANDOFF_MODEL_FILES))
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(DESIGN).gds $(DESIGN).v $(DESIGN).spef spare_cells.txt README.txt) \
   $(HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF_MODEL)
-# release 1.2's folder; make release-1.1 RELEASE_GOALS=handoff builds an earlier release's
+# this release's folder; make release-1.1 RELEASE_GOALS=handoff builds an earlier release's
 .PHONY: handoff-folder
 handoff handoff-folder: $(HANDOFF_DIR)/MANIFEST.txt
 
@@ -231,7 +231,7 @@ release-1.0 release-1.1: release-%:
 	@THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/build_release.sh $* $(RELEASE_COMMIT_$*) \
 	  $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
 
-# release 1.0's final layout, whose outline, pins and pin order release 1.2 keeps
+# release 1.0's final layout, whose outline, pins and pin order this release keeps
 FROZEN_START := build/releases/1.0/build/$(DESIGN)/final/$(DESIGN).def
 frozen-start:
 	$(MAKE) release-1.0 RELEASE_GOALS=final
@@ -245,7 +245,7 @@ pin-table: frozen-start
 	  --out $(FLOW_BLOCK)/pins.tcl
 
 # sign-off on the final layout, and its early checks on the placed one
-# make signoff builds release 1.0's frozen start and release 1.2 to GDS side
+# make signoff builds release 1.0's frozen start and this release to GDS side
 # by side, and fails if either build fails. The command and then every
 # project check run with -k, so each check runs whatever the verdict before
 # it, and the target fails if any of them fails. SIGNOFF_FLAGS=--record
@@ -262,7 +262,7 @@ signoff-layouts: frozen-start final
 signoff-run: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_DIR) $(SIGNOFF_FLAGS)
 
-# hold buffers of release 1.2 at the fast corner: the macro class and all of them
+# hold buffers of this release at the fast corner: the macro class and all of them
 HOLD_LIMIT_MACRO := 100
 HOLD_LIMIT_TOTAL := 1300
 
@@ -307,7 +307,7 @@ reset-x:
 
 # unit benches and the scan shift of the routed netlist in the simulator, each
 # in the build folder; UNIT_OPTIONS=--corrupt runs a bench on its bad input,
-# which must fail
+# which must fail (UNIT_OPTIONS="--regport FILE" for the register port bench)
 .PHONY: unit-fft unit-frontend unit-band unit-lanes unit-sram unit-regport scan-shift
 unit-fft:
 	$(MAKE) -f tests/unit/fft/Makefile test OUT=$(abspath $(BUILD))/unit/fft

@@ -118,7 +118,7 @@ tapcell -tapcell_master $::flow::tap_cell -distance $::flow::tap_distance \
 
 # pins
 # Release 1.0 placed the pins by side and region from its own netlist.
-# Release 1.2 keeps those places, so that the LEF abstract stays the same.
+# Later releases keep those places, so that the LEF abstract stays the same.
 source $::flow::block_dir/pins.tcl
 
 # grid, then scan flops
