@@ -377,3 +377,47 @@ worked through.
        and shift cycles. Such a survivor of the sign-off command's mutants is listed in the verification document with
        its reason.
      - ``tests/unit/sram`` (fails on a read gate enabled by the wrapper's enable term alone)
+
+Release 1.3 change
+==================
+
+Release 1.3 repairs the register port and the broadcast figure of the target check. The three faults below were each
+shown with a failing case on release 1.2, and the changes were read against the interface's handshake and reset rules and
+the sign-off configuration's crossing reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - A read of ``ID`` is registered, and at the next falling edge of ``reg_clk`` the host asserts ``reg_rst_n``, drops
+       ``reg_req`` and drives a write of 0x00F10ABC to ``BAND_CONFIG`` 1. The port loaded its fields from the pins at the
+       edge after the request was registered, without ``reg_req`` high there, and the forward level stayed high for two
+       cycles of the reset's synchronizer, so band 1 took the write.
+     - serious
+     - The port takes the fields only at ``reg_clk`` edges where ``reg_req`` is high in the idle state, the edge that
+       registers the request included, so a dropped access can only be the one requested.
+     - ``tests/unit/regport`` case A (fails on the port of release 1.2)
+   * - DR-26
+     - A write to ``BAND_CONFIG`` 1 is acknowledged, and ``rst_n`` is asserted just after ``reg_req`` falls or while it is
+       still held. The ``clk`` side recorded the served access only in its done level, which ``rst_n`` clears, while the
+       forward level was still high, so the write was performed again after the reset with no request and no acknowledge.
+     - serious
+     - The forward level falls at the edge that first sees the done level, and the next access waits for that level to
+       fall. A request still pending during the reset is performed after it, and an acknowledge within three ``reg_clk``
+       cycles after ``rst_n`` is asserted is the one window in which an access may be performed before and after the reset
+       (interface, resets).
+     - ``tests/unit/regport`` cases B and C (both fail on the port of release 1.2) and D
+   * - DR-27
+     - A broadcast register is the last flop of a scan chain, so the target check counted the output port ``scan_out[1]``
+       as a broadcast endpoint, and release 1.2's broadcast figure (+132.1 ps) ended at that port's budget, not at a band
+       window.
+     - minor
+     - The broadcast endpoints leave out ports, and the report counts the ports left out.
+     - ``make check-targets`` in run r24
+

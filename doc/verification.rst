@@ -393,6 +393,54 @@ lists of open items. The bench runs without delays, so it does not check the ena
 ``wclk`` reach a macro together. The old word returned to a read at the edge of a write to its address is the macro
 model's, in the order in which the simulator takes the two gated edges, and does not show what the kit's macro does.
 
+Register port bench
+===================
+
+The unit bench in ``tests/unit/regport`` drives the register port through the top level's two reset synchronizers, with
+``clk`` at 709 ps and ``reg_clk`` at 5 ns, at a phase between the clocks that changes from trial to trial. It covers the
+resets' timing against the handshake, which the top-level bench reaches only at a few fixed points. The host drives a
+write of 0x00F10ABC to ``BAND_CONFIG`` 1 on its fields whenever ``reg_req`` is low, which the handshake allows, so an access
+taken from those fields shows in the checks. Every case checks the read-back through the port and the band's
+configuration outputs, and a monitor fails any ``reg_ack`` that rises with no request in flight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Input
+     - Expected
+   * - sanity
+     - every ``BAND_CONFIG`` and ``ID`` written and read, a tap write and read through a stub of the band, an unlisted
+       address
+     - the written values, ``reg_ack`` within 60 cycles, 0 after a write
+   * - A (12 trials)
+     - a read of ``ID`` registered, then ``reg_rst_n`` asserted at the next falling edge with ``reg_req`` dropped and the
+       fields changed, after 0 to 3 idle cycles
+     - ``BAND_CONFIG`` 1 keeps 0x1081025B
+   * - B (15 trials)
+     - a write of 0x009105A5 to ``BAND_CONFIG`` 1, ``reg_req`` dropped after ``reg_ack``, ``rst_n`` asserted 0 to 2 ns later
+       for four cycles
+     - ``BAND_CONFIG`` 1 reads 0x10300100
+   * - C (12 trials)
+     - as B, with ``reg_req`` held 2 to 4 cycles past ``reg_ack`` and ``rst_n`` asserted within that time
+     - ``BAND_CONFIG`` 1 reads 0x10300100
+   * - D (20 trials)
+     - a write pending when ``rst_n`` is asserted for three to five cycles, swept across the access
+     - ``reg_ack`` rises, and the write is in effect where ``reg_ack`` rose more than three ``reg_clk`` cycles after
+       ``rst_n`` was asserted
+
+``sh tests/unit/regport/run.sh`` (``make unit-regport``) builds the bench with the simulator command that ``VERILATE``
+names and ends with ``REGPORT UNIT PASS``. On commit d706008 every case passed, ``reg_ack`` rose at the fifth ``reg_clk``
+edge after ``reg_req`` in 44 of the 46 sanity accesses and at the sixth in 2, and in case D 10 trials fell within the
+three-cycle window (9 with the write in effect, 1 without) and 10 after it. ``run.sh --regport FILE`` runs the bench on
+another copy of the port. On the port of commit c4620ea (release 1.2) it failed with 72 failed checks: case A in 9 of 12
+trials (``BAND_CONFIG`` 1 held 0x00F10ABC, the dropped read performed as a write from the later fields), and cases B and
+C in every trial (0x009105A5 after the reset, the acknowledged write performed again). Case A passes on that port with no
+idle cycle before the read, since the port was then still ending the previous handshake. The bench runs in two states
+only, and it does not cover a request raised during ``rst_n``, ``reg_rst_n`` while ``reg_ack`` is high, the ``STATUS`` bits
+or a refused or withdrawn tap access, which the top-level runs ``reset_main``, ``reset_reg``, ``status`` and ``refused``
+cover.
+
 Checks of the layout
 ====================
 
