@@ -449,6 +449,17 @@ domain. At the first reset edge a port whose pin enable is still set gets its ed
 performs the read or write that its pin registers hold. The same edge clears both pin enables, so from then on both port
 gates stay closed and the macro sees no clock edge until an access is presented after the reset ends.
 
+Register port crossing
+----------------------
+
+The register port passes each access between the clocks as two levels, forward and done, each through a two-flop
+synchronizer. The ``reg_clk`` side takes the access fields at every edge at which ``reg_req`` is high while the port is
+idle, and raises the forward level at the edge after the request is registered. The fields then stay unchanged until the
+done level has fallen. The ``clk`` side performs the access once for each rise of the forward level and raises the done
+level. The forward level falls at the edge that first sees the done level, when ``reg_ack`` rises, so a reset of the
+``clk`` domain, which clears the done level, never finds an acknowledged access still presented. The next access starts
+only after the done level has fallen.
+
 Modes
 -----
 
