@@ -12,7 +12,7 @@ TARGETS_SPEF = $(FINAL_DIR)/$(DESIGN).spef
 export TARGETS_DIR TARGETS_DB TARGETS_SPEF
 
 .PHONY: check-targets
-check-targets: $(FINAL_DB)
+check-targets: $(TARGETS_DB)
 	@mkdir -p $(TARGETS_DIR)
 	@rm -f $(TARGETS_DIR)/targets*.rpt
 	@status=0; \
