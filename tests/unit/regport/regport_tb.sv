@@ -5,6 +5,7 @@ module regport_tb;
   localparam int LANES = 6;
   localparam realtime CLK_PERIOD = 709.0;
   localparam realtime CLK_FIRST_RISE = 354.5;
+  localparam realtime SLOW_CLK_PERIOD = 12000.0;
   localparam realtime REG_HALF = 2500.0;
   localparam realtime REG_PERIOD = 5000.0;
   localparam int ACK_TIMEOUT = 60;
@@ -19,6 +20,10 @@ module regport_tb;
   localparam logic [31:0] CASE_B_WORD = 32'h0091_05A5;
   localparam logic [31:0] CASE_D_WORD = 32'h00A1_0321;
 
+  // case E, band 0 by the dropped write and band 2 after the release
+  localparam logic [31:0] CASE_E_DROPPED_WORD = 32'h0061_0234;
+  localparam logic [31:0] CASE_E_WORD = 32'h1051_0400;
+
   // fields the host drives while reg_req is low
   localparam logic [9:0] IDLE_ADDRESS = 10'h011;
   localparam logic [31:0] IDLE_DATA = 32'h00F1_0ABC;
@@ -28,7 +33,8 @@ module regport_tb;
   localparam int CASE_B = 2;
   localparam int CASE_C = 3;
   localparam int CASE_D = 4;
-  localparam int CASES = 5;
+  localparam int CASE_E = 5;
+  localparam int CASES = 6;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -96,8 +102,28 @@ module regport_tb;
     .symbol_clip    (3'b000)
   );
 
-  // clocks
-  always #(CLK_PERIOD / 2.0) clk = ~clk;
+  // clocks, a new clk period applies from a rising edge
+  realtime clk_period = CLK_PERIOD;
+  realtime clk_period_next = CLK_PERIOD;
+  realtime clk_origin = CLK_FIRST_RISE;
+
+  initial begin
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      if (clk_period_next != clk_period) begin
+        clk_period = clk_period_next;
+        clk_origin = $realtime;
+      end
+      #(clk_period / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  task automatic set_clk_period(input realtime period);
+    clk_period_next = period;
+    repeat (2) @(posedge clk);
+  endtask
 
   realtime clk_rise_time = 0.0;
 
@@ -122,8 +148,8 @@ module regport_tb;
 
   function automatic realtime clk_phase(realtime when);
     realtime offset;
-    offset = when - CLK_FIRST_RISE;
-    return offset - CLK_PERIOD * $floor(offset / CLK_PERIOD);
+    offset = when - clk_origin;
+    return offset - clk_period * $floor(offset / clk_period);
   endfunction
 
   // called in a low phase of reg_clk, puts the next rising edge target ps after a clk rising edge
@@ -131,7 +157,7 @@ module regport_tb;
     realtime next_rise;
     @(negedge reg_clk);
     next_rise = $realtime + REG_HALF;
-    reg_clk_stretch = clk_phase(target - clk_phase(next_rise) + CLK_PERIOD);
+    reg_clk_stretch = clk_phase(target - clk_phase(next_rise) + clk_period);
   endtask
 
   // successive trials step the phase by 0.618 of a clk period
@@ -139,7 +165,7 @@ module regport_tb;
 
   function automatic realtime next_phase();
     phase_index++;
-    return clk_phase(17.3 + 438.17 * phase_index);
+    return clk_phase(17.3 + clk_period / CLK_PERIOD * 438.17 * phase_index);
   endfunction
 
   // tap stub, answers a few clk cycles after each request
@@ -570,6 +596,157 @@ module regport_tb;
              case_failures[CASE_D] == failures_before ? "pass" : "FAIL");
   endtask
 
+  // E, reg_rst_n cuts an access with clk slow, and a request follows in the first cycle after it
+  logic    band0_watch = 1'b0;
+  realtime band0_change_time;
+
+  always @(gain[11:0], qam64[0], step[3:0], freeze[0]) begin
+    if (band0_watch && band0_change_time < 0.0) begin
+      band0_change_time = $realtime;
+    end
+  end
+
+  int e_written_before = 0;
+  int e_written_after = 0;
+  int e_not_written = 0;
+
+  // Every access but the cut one is followed by ten idle clk cycles, so that the request under test meets the cut
+  // access alone.
+  task automatic spaced_access(input string trial, input logic write, input logic [9:0] address, input logic [31:0] data,
+                               output logic [31:0] read_data, output int edges);
+    logic acked;
+    access(trial, write, address, data, read_data, edges, acked);
+    #(10.0 * clk_period);
+  endtask
+
+  task automatic run_case_e(input int trial, input real fraction, input logic dropped_write, input logic next_write);
+    string       name;
+    string       dropped;
+    string       next;
+    string       side;
+    realtime     target;
+    realtime     phase;
+    realtime     request_time;
+    realtime     delay;
+    realtime     cut_time;
+    logic [31:0] read_data;
+    logic [31:0] band0_word;
+    logic [31:0] band2_word;
+    logic [31:0] new_word;
+    logic [9:0]  dropped_address;
+    logic [31:0] dropped_data;
+    int          edges;
+    int          ack_edge;
+    int          failures_before;
+    current_case = CASE_E;
+    failures_before = case_failures[CASE_E];
+    name = $sformatf("E trial %0d", trial);
+    new_word = CASE_E_WORD ^ {20'd0, 12'(trial)};
+    dropped_address = dropped_write ? CONFIG_ADDRESS : ID_ADDRESS;
+    dropped_data = dropped_write ? CASE_E_DROPPED_WORD : 32'd0;
+
+    spaced_access(name, 1'b1, CONFIG_ADDRESS, CONFIG_RESET, read_data, edges);
+    spaced_access(name, 1'b1, CONFIG_ADDRESS + 10'd1, CASE_A_WORD, read_data, edges);
+    spaced_access(name, 1'b1, CONFIG_ADDRESS + 10'd2, CONFIG_RESET, read_data, edges);
+
+    // the same access at the same phase, uncut, gives the edge of its reg_ack
+    target = next_phase();
+    set_phase(target);
+    spaced_access(name, dropped_write, dropped_address, dropped_write ? CONFIG_RESET : 32'd0, read_data, ack_edge);
+    if (!dropped_write && read_data != ID_VALUE) begin
+      fail($sformatf("%s: ID reads 0x%08h, expected 0x%08h", name, read_data, ID_VALUE));
+    end
+
+    // The port takes reg_rst_n at the third rising edge after it falls, so the latest cut comes 100 ps before the rising
+    // edge two ahead of the uncut reg_ack.
+    delay = REG_PERIOD + fraction * ((ack_edge - 3.5) * REG_PERIOD - 100.0);
+    band0_change_time = -1.0;
+    band0_watch = 1'b1;
+    set_phase(target);
+    raise(dropped_write, dropped_address, dropped_data);
+    request_time = $realtime;
+    fork
+      begin
+        @(posedge reg_clk);
+        phase = clk_phase($realtime);
+      end
+      begin
+        #(delay);
+        reg_rst_n = 1'b0;
+        cut_time = $realtime;
+        awaiting_ack = 1'b0;
+      end
+    join
+    @(negedge reg_clk);
+    lower();
+    #(cut_time + 3.0 * REG_PERIOD - $realtime);
+    reg_rst_n = 1'b1;
+
+    // request in the first cycle after the release
+    if (next_write) begin
+      spaced_access(name, 1'b1, CONFIG_ADDRESS + 10'd2, new_word, read_data, edges);
+      spaced_access(name, 1'b0, CONFIG_ADDRESS + 10'd2, 32'd0, read_data, edges);
+      if (read_data != new_word) begin
+        fail($sformatf("%s: band 2 reads back 0x%08h, expected 0x%08h", name, read_data, new_word));
+      end
+    end else begin
+      spaced_access(name, 1'b0, CONFIG_ADDRESS + 10'd1, 32'd0, read_data, edges);
+      if (read_data != CASE_A_WORD) begin
+        fail($sformatf("%s: band 1 reads 0x%08h in the first cycle after reg_rst_n, expected 0x%08h", name, read_data,
+                       CASE_A_WORD));
+      end
+    end
+    band0_watch = 1'b0;
+    band2_word = next_write ? new_word : CONFIG_RESET;
+    if (config_word(2) != band2_word) begin
+      fail($sformatf("%s: band 2 configuration outputs 0x%08h, expected 0x%08h", name, config_word(2), band2_word));
+    end
+    if (config_word(1) != CASE_A_WORD) begin
+      fail($sformatf("%s: band 1 configuration outputs 0x%08h, expected 0x%08h", name, config_word(1), CASE_A_WORD));
+    end
+
+    // a dropped write may or may not have been performed
+    spaced_access(name, 1'b0, CONFIG_ADDRESS, 32'd0, band0_word, edges);
+    if (config_word(0) != band0_word) begin
+      fail($sformatf("%s: band 0 configuration outputs 0x%08h, read 0x%08h", name, config_word(0), band0_word));
+    end
+    if (dropped_write) begin
+      dropped = "write of 0x010 dropped";
+      if (band0_word == CASE_E_DROPPED_WORD && band0_change_time >= 0.0) begin
+        if (band0_change_time < cut_time) begin
+          e_written_before++;
+          side = "before";
+        end else begin
+          e_written_after++;
+          side = "after";
+        end
+        dropped = $sformatf("%s, written %0.2f ns %s reg_rst_n", dropped, $abs(cut_time - band0_change_time) / 1000.0,
+                            side);
+      end else if (band0_word == CONFIG_RESET) begin
+        e_not_written++;
+        dropped = {dropped, ", not written"};
+      end else begin
+        fail($sformatf("%s: band 0 reads 0x%08h, expected 0x%08h or 0x%08h", name, band0_word, CONFIG_RESET,
+                       CASE_E_DROPPED_WORD));
+      end
+    end else begin
+      dropped = "read of 0x000 dropped";
+      if (band0_word != CONFIG_RESET) begin
+        fail($sformatf("%s: band 0 reads 0x%08h, expected 0x%08h", name, band0_word, CONFIG_RESET));
+      end
+    end
+
+    if (next_write) begin
+      next = "write of 0x012, reads back";
+    end else begin
+      next = "read of 0x011, reads";
+    end
+    case_trials[CASE_E]++;
+    $display("%s: phase %0.1f ps, reg_rst_n %0.2f ns after reg_req (uncut reg_ack at edge %0d), %s, then %s 0x%08h, %s",
+             name, phase, (cut_time - request_time) / 1000.0, ack_edge, dropped, next, read_data,
+             case_failures[CASE_E] == failures_before ? "pass" : "FAIL");
+  endtask
+
   function automatic string verdict(input int which);
     return case_failures[which] == 0 ? "PASS" : "FAIL";
   endfunction
@@ -611,14 +788,28 @@ module regport_tb;
     $display("D: %0d trials with reg_ack within 3 reg_clk cycles of rst_n (%0d of them written), %0d after, %0d before rst_n",
              d_inside, d_inside_written, d_outside, d_before_ack);
 
+    current_case = CASE_E;
+    set_clk_period(SLOW_CLK_PERIOD);
+    for (int trial = 0; trial < 32; trial++) begin
+      run_case_e(trial, (trial / 4) / 7.0, trial % 2 == 1, trial % 4 >= 2);
+    end
+    set_clk_period(CLK_PERIOD);
+    $display("E: dropped writes performed before reg_rst_n in %0d trials, after it in %0d, not performed in %0d",
+             e_written_before, e_written_after, e_not_written);
+
     $display("sanity: %0d accesses, %s", case_trials[SANITY], verdict(SANITY));
     $display("A: %0d trials, %0d failures, %s", case_trials[CASE_A], case_failures[CASE_A], verdict(CASE_A));
     $display("B: %0d trials, %0d failures, %s", case_trials[CASE_B], case_failures[CASE_B], verdict(CASE_B));
     $display("C: %0d trials, %0d failures, %s", case_trials[CASE_C], case_failures[CASE_C], verdict(CASE_C));
     $display("D: %0d trials, %0d failures, %s", case_trials[CASE_D], case_failures[CASE_D], verdict(CASE_D));
+    $display("E: %0d trials, %0d failures, %s", case_trials[CASE_E], case_failures[CASE_E], verdict(CASE_E));
     if (d_inside == 0 || d_outside == 0) begin
       current_case = CASE_D;
       fail("D: the sweep did not reach both sides of the three-cycle window");
+    end
+    if (e_written_before == 0) begin
+      current_case = CASE_E;
+      fail("E: the sweep did not reach a dropped write performed before reg_rst_n");
     end
     if (failures == 0) begin
       $display("REGPORT UNIT PASS");
@@ -630,7 +821,7 @@ module regport_tb;
 
   // watchdog
   initial begin
-    #100us;
+    #200us;
     $fatal(1, "register port bench: watchdog");
   end
 
