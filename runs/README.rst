@@ -36,6 +36,7 @@ r20    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r21    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r22    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r23    whole sign-off      +23.1     0    +5.2      n/a       0    99,884   16,086
+r24    whole sign-off      +23.5     0    +4.8      n/a       0    99,418   16,038
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -110,4 +111,9 @@ The records:
 - ``r23_release_1_2_signoff.rst``: release 1.2 from a clean checkout, SIGNOFF
   PASS with every project check; the trials that changed the final hold
   repair, the synthesis effort and the pin placement; its figures against
-  release 1.1. The README's figures come from this run.
+  release 1.1.
+- ``r24_release_1_3_signoff.rst``: release 1.3 from a clean checkout, SIGNOFF
+  PASS with every project check; the register port repair and the broadcast
+  figure without ports, release 1.2's layout timed again by the present
+  target check, and the mutant that the unit bench's case E catches. The
+  README's figures come from this run.
