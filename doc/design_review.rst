@@ -420,4 +420,13 @@ the sign-off configuration's crossing reasons.
      - minor
      - The broadcast endpoints leave out ports, and the report counts the ports left out.
      - ``make check-targets`` in run r24
+   * - Minor
+     - Once the forward level falls at the acknowledge, a port whose idle state does not wait for the done level to fall
+       passes every top-level run, since the done level is then high in the idle state only after a ``reg_rst_n`` that
+       cut an access before its acknowledge while ``clk`` ran slow.
+     - minor
+     - The register port bench cuts accesses with ``reg_rst_n`` while ``clk`` runs at 12 ns and checks the access raised
+       in the first cycle after the release. The sign-off command's survivor of that kind is listed in the verification
+       document with its reason.
+     - ``tests/unit/regport`` case E (fails on an idle state that does not wait for the done level)
 

@@ -240,6 +240,12 @@ Two kinds of mutant survive every run, and no test at the ports can catch them:
 * The reorder's write counter loading while no block has started. The counter is set to 0 by the first start after reset,
   and until then it only moves the read address of banks that are not read and the index of reads that are not valid.
 
+A third survivor of the sign-off command's draw is caught at the port's unit bench: the register port's idle state
+starting an access without waiting for the previous done level to fall (``'!done_sync' stuck at 1``). The forward level
+falls at the acknowledge, so the idle state sees the done level high only after a ``reg_rst_n`` that cut an access
+before its acknowledge while ``clk`` ran slow, and no top-level run cuts an access there. Case E of the register port
+bench reaches it and fails on that mutant (register port bench).
+
 Coverage
 ========
 
@@ -428,18 +434,33 @@ configuration outputs, and a monitor fails any ``reg_ack`` that rises with no re
      - a write pending when ``rst_n`` is asserted for three to five cycles, swept across the access
      - ``reg_ack`` rises, and the write is in effect where ``reg_ack`` rose more than three ``reg_clk`` cycles after
        ``rst_n`` was asserted
+   * - E (32 trials)
+     - with ``clk`` at 12 ns, a read of ``ID`` or a write of ``BAND_CONFIG`` 0 cut by ``reg_rst_n`` for exactly three
+       cycles, at times swept from one cycle after ``reg_req`` to just before the uncut ``reg_ack``, and a read of
+       ``BAND_CONFIG`` 1 or a write of ``BAND_CONFIG`` 2 raised in the first cycle after the release
+     - no ``reg_ack`` for the cut access, the next access acknowledged with its own read data and in effect, and
+       ``BAND_CONFIG`` 0 either unchanged or holding the cut write
 
 ``sh tests/unit/regport/run.sh`` (``make unit-regport``) builds the bench with the simulator command that ``VERILATE``
-names and ends with ``REGPORT UNIT PASS``. On commit d706008 every case passed, ``reg_ack`` rose at the fifth ``reg_clk``
-edge after ``reg_req`` in 44 of the 46 sanity accesses and at the sixth in 2, and in case D 10 trials fell within the
-three-cycle window (9 with the write in effect, 1 without) and 10 after it. ``run.sh --regport FILE`` runs the bench on
-another copy of the port. On the port of commit c4620ea (release 1.2) it failed with 72 failed checks: case A in 9 of 12
-trials (``BAND_CONFIG`` 1 held 0x00F10ABC, the dropped read performed as a write from the later fields), and cases B and
-C in every trial (0x009105A5 after the reset, the acknowledged write performed again). Case A passes on that port with no
-idle cycle before the read, since the port was then still ending the previous handshake. The bench runs in two states
-only, and it does not cover a request raised during ``rst_n``, ``reg_rst_n`` while ``reg_ack`` is high, the ``STATUS`` bits
-or a refused or withdrawn tap access, which the top-level runs ``reset_main``, ``reset_reg``, ``status`` and ``refused``
-cover.
+names and ends with ``REGPORT UNIT PASS``. On commit 093a054 every case passed, ``reg_ack`` rose at the fifth ``reg_clk``
+edge after ``reg_req`` in 44 of the 46 sanity accesses and at the sixth in 2, in case D 10 trials fell within the
+three-cycle window (9 with the write in effect, 1 without) and 10 after it, and in case E the cut write had been performed
+before ``reg_rst_n`` was asserted in 2 trials, after it in 8 and not at all in 6. ``run.sh --regport FILE`` runs the
+bench on another copy of the port, and these failed:
+
+* the port of commit c4620ea (release 1.2), with 78 failed checks: case A in 9 of 12 trials (``BAND_CONFIG`` 1 held
+  0x00F10ABC, the dropped read performed as a write from the later fields), cases B and C in every trial (0x009105A5
+  after the reset, the acknowledged write performed again), and case E in 6 of 32 trials, all with cuts in the first
+  half of the sweep (the next read returned the cut read's 0x4D460106 or 0, or the next write was acknowledged with
+  0x4D460106). Case A passes on that port with no idle cycle before the read, since the port was then still ending the
+  previous handshake;
+* a copy of the present port whose idle state does not wait for the done level to fall, in case E alone with 27 failed
+  checks in 20 of 32 trials (the read of ``BAND_CONFIG`` 1 returned the cut read's 0x4D460106 or 0, or the write of
+  ``BAND_CONFIG`` 2 was lost).
+
+The bench runs in two states only, and it does not cover a request raised during ``rst_n``, ``reg_rst_n`` while
+``reg_ack`` is high, the ``STATUS`` bits or a refused or withdrawn tap access, which the top-level runs ``reset_main``,
+``reset_reg``, ``status`` and ``refused`` cover.
 
 Checks of the layout
 ====================
