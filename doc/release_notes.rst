@@ -2,6 +2,50 @@
 Moira-FDE release notes
 =======================
 
+Release 1.3
+===========
+
+Release 1.3 repairs the register port and is built again from the RTL with release 1.2's flow, on release 1.0's
+outline, pins and pin order, so that the LEF abstract is unchanged. Run r24, one ``make signoff`` from a clean checkout
+of commit df6678a, gave SIGNOFF PASS with 29 checks passed, and every project check passed on the same build. The
+register map, ``ID`` (0x4D460102 as built) and every other function are release 1.2's.
+
+Change
+------
+
+- The register port takes the access fields only at ``reg_clk`` edges where ``reg_req`` is high. In release 1.2 a request
+  that ``reg_rst_n`` dropped one cycle after it was registered was performed with the fields that the host drove after
+  dropping it, so a read could become a write of a configuration register or a tap.
+- The forward level of the port's crossing falls when the done level is first seen, at the acknowledge. In release 1.2
+  an ``rst_n`` asserted just after an acknowledged access, with the request dropped or still held, performed that access
+  a second time after the reset. The interface gives the reset's windows (resets).
+- The target check leaves ports out of the broadcast endpoints. Release 1.2's figure of +132.1 ps ended at
+  ``scan_out[1]``. On release 1.2's layout the present check gives +231.7 ps.
+- ``make release-1.2`` builds release 1.2's final layout from its release commit c4620ea.
+
+Sign-off figures
+----------------
+
+- Power in ``func`` 117.26 / 125.43 / 141.14 mW at SS / TT / FF, register files 74.37 mW at TT. The goal is at most
+  129.2 mW at TT, and the power corners step holds SS and FF to release 1.1's 150.14 and 173.99 mW.
+- Setup slack +23.5 / +208.7 / +239.8 ps in ``func`` at SS / TT / FF, +626.3 ps in ``shift`` at SS, hold slack +15.1 /
+  +10.5 / +4.8 ps, TNS 0.
+- 501 hold buffers, none at a macro input.
+- Static drop 1.38% on ``VSS`` and 0.85% on ``VDD``. 93,907 synthesized and 99,418 placed cells, 62.7% of the core at the
+  start; SLVT 12.2%; enable slack +108.9 ps over 279 endpoints; broadcast +221.5 ps over 2,112 endpoints.
+- Bench 12 runs, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 90% caught (the one new survivor is
+  caught by the register port's unit bench), gate-level simulation of the routed netlist passed; the equivalence checker
+  proves the routed netlist equal to the RTL.
+- Chains of 2,426 and 2,427 flops; the 69 spare scan flops are on none.
+
+Open items
+----------
+
+- The register files' timing and power rest on typical-only views and are estimates, their GDS cells are empty, the DRC
+  deck runs on sampled windows, one RC set serves every corner, and power is computed in ``func`` only.
+- Release 1.1's sign-off stays SIGNOFF OPEN on its pending ``tool:`` row, as written below.
+
+
 Release 1.2
 ===========
 
