@@ -4,25 +4,27 @@ Moira-FDE integration
 
 Moira-FDE is delivered as one flat hard block, ``moira_fde``, built with two adaptation lanes. The chip places four of them,
 one per lane, between the ADC rate-matching FIFO on the west and the demapper and FEC on the east. This document gives what
-release 1.2 hands to the chip and what the chip must provide. The ports and registers are specified in the interface
+release 1.3 hands to the chip and what the chip must provide. The ports and registers are specified in the interface
 document. Every figure names the run that made it.
 
-Release 1.2 is built again from the RTL, which now carries release 1.1's function. It adds a clock gate for each
-register-file port (specification, port clock gates), hangs those gates on an earlier node of the clock tree so that each
-macro is clocked ahead of its pin registers, and adds spare cells. It is synthesized at high effort, and its sign-off
-holds its power to a goal at TT and to release 1.1's figures at SS and FF (power). Its register map is release 1.1's, and
-``ID`` reads 0x4D460102 as in release 1.1.
+Release 1.3 is built again from the RTL with release 1.2's flow. It carries release 1.1's function, with a clock gate
+for each register-file port (specification, port clock gates), those gates on an earlier node of the clock tree so that
+each macro is clocked ahead of its pin registers, and spare cells. Its register port performs an access only with the
+fields of its own request and never again once acknowledged before ``rst_n`` (interface document, resets), where release
+1.2 could perform a dropped request with later fields or an acknowledged access a second time. Its sign-off holds its
+power to a goal at TT and to release 1.1's figures at SS and FF (power). Its register map is release 1.1's, ``ID`` reads
+0x4D460102 as in releases 1.1 and 1.2, and firmware written for release 1.2 needs no change.
 
 The outline (a die of 251.424 x 127.980 um), the ports, the pins and their order are those of releases 1.0 and 1.1. The
-sign-off configuration holds release 1.2's ports, pins, pin order and outline to release 1.0's final layout, and ``make
+sign-off configuration holds release 1.3's ports, pins, pin order and outline to release 1.0's final layout, and ``make
 check-views`` holds every LEF pin to its floorplan edge and layer and the LEF size to the frozen die. The power grid is
-built by the same script as in both earlier releases. The chip can therefore drop release 1.2 into its floorplan with the
+built by the same script as in the earlier releases. The chip can therefore drop release 1.3 into its floorplan with the
 LEF abstract that it holds. The netlist, placement, clock tree and timing models are new.
 
 Views
 =====
 
-``make handoff`` builds every view of release 1.2 from the final database into ``build/moira_fde/handoff``, with a
+``make handoff`` builds every view of release 1.3 from the final database into ``build/moira_fde/handoff``, with a
 manifest that gives each file's size, its SHA-256, the release and the commit that built it, and a ``README.txt`` that
 repeats the points below. ``make check-views`` holds the views against each other, the floorplan and the port budgets.
 
@@ -80,7 +82,7 @@ block's port budgets count from the mean clock arrival at its registers. The chi
 clock pin earlier than the FIFO's and the demapper's registers by the block's mean arrival, so that the block's registers
 are clocked with theirs.
 
-In release 1.2 the two port gates of each register file hang on a node of the ``clk`` tree above the wrapper's own gate,
+From release 1.2 the two port gates of each register file hang on a node of the ``clk`` tree above the wrapper's own gate,
 each with a buffer of its own beside the macro's clock pins, so that each macro is clocked before its pin registers.
 Release 1.0 clocked eight of the fifteen macros with them. The shortest paths of the ``clk`` tree therefore change, and the
 models' insertion delays and mean arrival differ from those of releases 1.0 and 1.1. The insertion delays below are the
@@ -132,11 +134,31 @@ Release 1.1's tree and models are release 1.0's, whose ``clk`` latency at SS mov
      - 152
      - 34 to 37
      - 35
+   * - 1.3 (run r24)
+     - SS, 0.63 V, 100 C
+     - 148 to 306
+     - 281
+     - 56 to 60
+     - 58
+   * - 1.3 (run r24)
+     - TT
+     - 114 to 233
+     - 208
+     - 42 to 45
+     - 44
+   * - 1.3 (run r24)
+     - FF
+     - 94 to 193
+     - 167
+     - 34 to 37
+     - 36
 
 In release 1.0 the spread of ``clk`` over the block's registers came from its gated branches (73.1 ps of skew at SS),
 while the registers at the ports lay within 8.3 ps of the mean at every corner (sign-off ``clocks``, run r13). In release
 1.2 the skew at SS is 62.0 ps and the registers at the ports lie within 26.6 ps of the mean (run r23), since the port gates
-hang the macros on earlier tree nodes and the tree is built again.
+hang the macros on earlier tree nodes and the tree is built again. In release 1.3 the registers at the ports lie within
+17.0, 20.6 and 22.4 ps of the mean at SS, TT and FF, and the skew over the block's registers at SS is 29.5 ps (sign-off
+``clocks`` and the target check, run r24).
 
 .. list-table::
    :header-rows: 1
@@ -212,6 +234,24 @@ are:
      - 16.4 ps (``reg_wdata[7]``)
      - 225.6 ps (``b0_valid``)
      - 50.6 ps (``scan_out[6]``)
+   * - 1.3 (run r24)
+     - SS
+     - 198.0 ps (``scan_in[5]``)
+     - 50.3 ps (``reg_wdata[25]``)
+     - 115.6 ps (``scan_out[0]``)
+     - 59.6 ps (``scan_out[3]``)
+   * - 1.3 (run r24)
+     - TT
+     - 266.5 ps (``adc_valid``)
+     - 28.2 ps (``reg_wdata[25]``)
+     - 195.5 ps (``b0_valid``)
+     - 37.0 ps (``scan_out[3]``)
+   * - 1.3 (run r24)
+     - FF
+     - 302.1 ps (``adc_valid``)
+     - 18.5 ps (``reg_wdata[25]``)
+     - 235.7 ps (``b0_valid``)
+     - 24.9 ps (``scan_out[3]``)
 
 Pins
 ====
@@ -279,8 +319,8 @@ off the block. No run has checked chip wires over the block between the straps.
 Power is computed by the sign-off command on the ``func`` mode with the activity of the bench run ``workload``, which
 streams ADC data with ``adc_valid`` low one cycle in 64 and every band adapting once its taps are loaded. The TT figure
 comes from the sign-off run, and the SS and FF figures from ``make power-corners`` on the same build. The sign-off
-configuration sets a goal of at most 129.2 mW at TT for release 1.2, the specification's estimate with port clock gates
-plus 3%. ``make power-corners`` fails where release 1.2 draws more than release 1.1 at SS or FF.
+configuration sets a goal of at most 129.2 mW at TT, the specification's estimate with port clock gates plus 3%. ``make
+power-corners`` fails where the build draws more than release 1.1 at SS or FF.
 
 .. list-table::
    :header-rows: 1
@@ -297,11 +337,15 @@ plus 3%. ``make power-corners`` fails where release 1.2 draws more than release 
      - 117.07 mW
      - 125.48 mW
      - 141.21 mW
+   * - 1.3 (run r24)
+     - 117.26 mW
+     - 125.43 mW
+     - 141.14 mW
 
 The ``shift`` mode is not computed, since no bench run gives a shift workload. The register files' share rests on their
 typical Liberty views and is an estimate. In release 1.0 it came to 107.3 mW at every corner, 7.2 mW a macro (run r13),
-and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro. Release 1.2 gave 74.37 mW at TT
-(run r23).
+and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro. Releases 1.2 and 1.3 gave 74.37 mW
+at TT (runs r23 and r24).
 
 The static drop limit of 3% is shared between the levels. The block's analysis feeds the grid at the bump sites above it:
 each rail has a bump every 50 um both ways, ``VSS`` offset from ``VDD`` by 25 um, the pattern centred on the die, and every
@@ -321,11 +365,14 @@ drop from the bumps to the block's M9 straps adds to the block's and must stay w
    * - 1.2 (run r23)
      - 0.85% (5.96 mV)
      - 1.38% (9.64 mV)
+   * - 1.3 (run r24)
+     - 0.85% (5.96 mV)
+     - 1.38% (9.66 mV)
 
 Spare cells
 ===========
 
-Release 1.2 holds spare cells for a later metal-only change. They are named ``spare_*`` and stand in small groups in
+Releases 1.2 and 1.3 hold spare cells for a later metal-only change. They are named ``spare_*`` and stand in small groups in
 every placement region, beside each macro column and beside each pin group. Their inputs are tied through tie cells and
 their outputs are left open. They are fixed in place and kept off the scan chains. The hand-off folder lists them by kind
 and location in ``spare_cells.txt``.
@@ -359,7 +406,7 @@ The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 
 pulsed together from the tester. The chains differ in length by at most one flop. Chain 4 holds ``clk`` flops, then a
 lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the ``reg_clk`` flops. Chains invert, since
 the kit's scan flop has only an inverted output. The shift simulation of ``tests/scan`` traces each chain's polarity from
-the netlist. Release 1.2 is stitched again from its own placement, so its chain lengths differ from release 1.1's.
+the netlist. Releases 1.2 and 1.3 are stitched again from their own placement.
 
 .. list-table::
    :header-rows: 1
@@ -373,7 +420,7 @@ the netlist. Release 1.2 is stitched again from its own placement, so its chain 
    * - 1.1 (run r21)
      - 2,426 in chains 0, 2, 5 and 6, 2,427 in chains 1, 3, 4 and 7
      - 2,350
-   * - 1.2 (run r23)
+   * - 1.2 (run r23) and 1.3 (run r24)
      - 2,426 in chains 0, 2, 4 and 6, 2,427 in chains 1, 3, 5 and 7
      - 2,349
 
@@ -383,14 +430,15 @@ Earlier releases
 Release 1.0 was the first hand-off (signed off in run r13). Release 1.1 was a functional ECO on release 1.0's routed
 database, so its outline, pins, LEF abstract, placement of the existing cells, clock tree and power grid were release
 1.0's (SIGNOFF OPEN in run r21, on one equivalence item that the sign-off command could not decide). It added the symbol
-clip flags to ``STATUS`` and the block's revision to ``ID`` (interface document, register map), which release 1.2 keeps:
+clip flags to ``STATUS`` and the block's revision to ``ID`` (interface document, register map), which releases 1.2 and 1.3
+keep:
 
 .. list-table::
    :header-rows: 1
 
    * - Register
      - Release 1.0
-     - Releases 1.1 and 1.2
+     - Releases 1.1 to 1.3
    * - ``ID``
      - 0x4D460000 plus ``LANES``, 0x4D460002 as built
      - bits 31:16 0x4D46, bits 15:8 revision 1, bits 7:0 ``LANES``, 0x4D460102 as built
@@ -419,21 +467,23 @@ folder of its own. The worktree is made once and must stay at that commit.
      - release 1.1's hand-off folder, ``build/releases/1.1/build/moira_fde_eco1/handoff``
    * - ``make release-1.0 RELEASE_GOALS=handoff``
      - release 1.0's hand-off folder, ``build/releases/1.0/build/moira_fde/handoff``
+   * - ``make release-1.2``
+     - release 1.2's final layout, from commit c4620ea, in ``build/releases/1.2``
    * - ``make handoff``
-     - release 1.2's hand-off folder, ``build/moira_fde/handoff``
+     - release 1.3's hand-off folder, ``build/moira_fde/handoff``
 
 The chip must check again
 =========================
 
-Release 1.2 keeps the abstract but not the contents, so the chip must check again:
+Release 1.3 keeps the abstract but not the contents, so the chip must check again:
 
-- flat timing of the block with release 1.2's netlist, SPEF and the new Liberty model of each corner, and its SDC by mode
+- flat timing of the block with release 1.3's netlist, SPEF and the new Liberty model of each corner, and its SDC by mode
   and corner
 - the ``clk`` insertion delay at the block's clock pin as the new models give it, and the mean arrival of the hand-off
   folder's ``README.txt``, against which its tree must be balanced again
 - the block's power at each corner in the chip's budget
-- the chip's static drop from its bumps to the block's M9 straps with release 1.2's power
-- DRC and LVS of the chip with release 1.2's merged GDS
+- the chip's static drop from its bumps to the block's M9 straps with release 1.3's power
+- DRC and LVS of the chip with release 1.3's merged GDS
 - the scan chains' lengths in the chip's scan patterns
 
 Not checked at block level
