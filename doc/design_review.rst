@@ -35,8 +35,8 @@ folder under ``tests/unit``, and flow runs by their record under ``runs/``.
      - At six lanes the multiplier and the lanes use every tap and accumulator port in every enabled cycle, so a host access
        is never acknowledged or corrupts two bins.
      - serious
-     - Host access only while the band is frozen and its lanes idle; writes also load the accumulator and both banks; reads
-       come from the accumulator; a refused access sets a sticky status bit.
+     - Host access only while the band is frozen and has no update in progress or pending; writes also load the
+       accumulator and both banks; reads come from the accumulator; a refused access sets a sticky status bit.
      - bench ``refused`` and the tap loads of every bench run; the port assertion in ``mf_band``
    * - DR-4
      - Macros start with all ones in gate-level simulation; with freeze stopping only accumulator writes, the lanes copied

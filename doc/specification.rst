@@ -414,8 +414,9 @@ has a port gate whose enable is the wrapper's enable term ANDed with that port's
 replica reaches each SRAM port through the enables of the wrapper's gate and of both port gates. The input and enable
 registers, the reset synchronizers, the register port, the configuration registers and each band's host-access sequencer
 are clocked every cycle, so reset and register accesses work while ``adc_valid`` is low. The sequencer's own gates open
-on a host request, since a request can come in any cycle. Band outputs are valid only in enabled cycles (``b*_valid`` is
-the output register ANDed with the band's output replica), so each symbol is transferred exactly once.
+on a host request, since a request can come in any cycle. A band output is valid only in a cycle whose output replica
+is set, two cycles after a cycle with ``adc_valid`` high (``b*_valid`` is the output register ANDed with the band's output
+replica), so each symbol is transferred exactly once.
 
 .. list-table::
    :header-rows: 1
