@@ -270,7 +270,8 @@ registers and the ``STATUS`` bits are untouched. A request still high when the r
 raised in the first ``reg_clk`` cycle after it is served as usual. A configuration or ``STATUS`` write whose request was
 dropped by the reset may or may not have been performed, so a clear of clip bits in flight may or may not take effect. A
 tap access whose request was dropped may or may not be performed. One that waits for enabled cycles finishes in its band
-once they come, a later tap access waits for it, and other accesses are served meanwhile.
+once they come, a later tap access waits for it, and other accesses are served meanwhile. These rules hold while the
+period of ``clk`` is at most that of ``reg_clk``.
 
 Scan
 ====

@@ -461,6 +461,12 @@ level. The forward level falls at the edge that first sees the done level, when 
 ``clk`` domain, which clears the done level, never finds an acknowledged access still presented. The next access starts
 only after the done level has fallen.
 
+A reset of the ``reg_clk`` side drops the forward level at once, and the ``clk`` side can still perform the dropped access
+at either of its next two edges, which the forward level's synchronizer needs to fall. The three ``reg_clk`` cycles of
+that reset cover those two edges while ``clk`` is the faster clock. With ``clk`` slower than ``reg_clk`` the done level of
+the dropped access can arrive after the port has started the next access, which then takes that done level as its own.
+The interface therefore gives its ``reg_rst_n`` rules for a ``clk`` period of at most that of ``reg_clk``.
+
 Modes
 -----
 

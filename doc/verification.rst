@@ -462,6 +462,16 @@ The bench runs in two states only, and it does not cover a request raised during
 ``reg_ack`` is high, the ``STATUS`` bits or a refused or withdrawn tap access, which the top-level runs ``reset_main``,
 ``reset_reg``, ``status`` and ``refused`` cover.
 
+A probe built from the bench, which read the port's internal levels and is not kept in the tree, cut a read of ``ID``
+with ``reg_rst_n`` at times 200 ps apart around the ``clk`` edge that performs it, at 48 clock phases, and raised a read of
+``BAND_CONFIG`` 1 or a write of ``BAND_CONFIG`` 2 in the first to fifth ``reg_clk`` cycle after the release. With ``clk``
+at 709 ps, 1.2, 1.6, 2.5 and 5 ns no trial failed. From 6 ns on, a request raised in the second cycle after the release
+or later was acknowledged with the cut read's 0x4D460106, or a write was lost (at 12 ns, 624 failing trials with the
+request in the second cycle, of 12,264 trials at that period), since the ``clk`` side performed the cut access after the port had started the next one. The interface
+gives its ``reg_rst_n`` rules for a ``clk`` period of at most that of ``reg_clk`` (specification, register port
+crossing). Case E runs ``clk`` at 12 ns but raises the next request only in the first cycle after the release, where the
+probe found the data right in every trial.
+
 Checks of the layout
 ====================
 
