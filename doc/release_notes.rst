@@ -41,6 +41,9 @@ Sign-off figures
 Open items
 ----------
 
+- The ``reg_rst_n`` rules of the register port hold for a ``clk`` period of at most that of ``reg_clk``. With ``clk``
+  slower, from 6 ns on in a probe of the port, an access raised a cycle or more after a release that cut an access can be
+  acknowledged with the cut access's data or lost.
 - The register files' timing and power rest on typical-only views and are estimates, their GDS cells are empty, the DRC
   deck runs on sampled windows, one RC set serves every corner, and power is computed in ``func`` only.
 - Release 1.1's sign-off stays SIGNOFF OPEN on its pending ``tool:`` row, as written below.
