@@ -37,6 +37,7 @@ r21    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r22    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 r23    whole sign-off      +23.1     0    +5.2      n/a       0    99,884   16,086
 r24    whole sign-off      +23.5     0    +4.8      n/a       0    99,418   16,038
+r25    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -117,3 +118,7 @@ The records:
   figure without ports, release 1.2's layout timed again by the present
   target check, and the mutant that the unit bench's case E catches. The
   README's figures come from this run.
+- ``r25_release_1_1_tool_row.rst``: release 1.1 built and signed off again
+  from its release commit to try its pending ``tool:`` row with the
+  installed sign-off command; the same 38 registers stay undecided, and the
+  figures equal r22's. Its row, as r22's, gives the ECO layout.
