@@ -19,8 +19,8 @@ Change
 - The forward level of the port's crossing falls when the done level is first seen, at the acknowledge. In release 1.2
   an ``rst_n`` asserted just after an acknowledged access, with the request dropped or still held, performed that access
   a second time after the reset. The interface gives the reset's windows (resets).
-- The target check leaves ports out of the broadcast endpoints. Release 1.2's figure of +132.1 ps ended at
-  ``scan_out[1]``. On release 1.2's layout the present check gives +231.7 ps.
+- The target check leaves ports out of the broadcast endpoints and counts them, so that a chain that ends on a
+  broadcast register no longer sets the figure at a port's budget.
 - ``make release-1.2`` builds release 1.2's final layout from its release commit c4620ea.
 
 Sign-off figures
@@ -83,7 +83,8 @@ Sign-off figures
   +9.4 / +5.2 ps, TNS 0.
 - 702 hold buffers, none at a macro input (release 1.0: 2,113, 1,020 of them at the macro inputs).
 - Static drop 1.38% on ``VSS`` and 0.85% on ``VDD``. 93,854 synthesized and 99,884 placed cells, 62.6% of the core at the
-  start; SLVT 10.7%; enable slack +101.5 ps over 279 endpoints with the 30 port gates; broadcast +132.1 ps.
+  start; SLVT 10.7%; enable slack +101.5 ps over 279 endpoints with the 30 port gates; broadcast +231.7 ps over
+  2,112 endpoints (the present target check on the layout built by ``make release-1.2``, run r24).
 - Bench 12 runs, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 95% caught, gate-level simulation of
   the routed netlist passed; the equivalence checker proves the routed netlist equal to the RTL.
 - Chains of 2,426 and 2,427 flops; the 69 spare scan flops are on none.
