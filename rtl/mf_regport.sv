@@ -127,11 +127,13 @@ module mf_regport #(
     end
   end
 
-  // The fields are taken at the edges at which the request itself is high, the edge that registers it included, since
-  // the host holds them stable only while the request is high; they stay from the rise of the forward level until the
-  // done level has fallen. Only the fields that some register uses are held.
+  // The fields are taken at every edge at which the request is high and no access is forwarded, since the host holds
+  // them stable only while the request is high. The edge that registers a request thus takes its fields in every state
+  // of the port, also while the port still waits for the previous access's done level to fall. They stay unchanged
+  // while the forward level is high, which covers the clk side's use of them, from the start of the access to the rise
+  // of its done level. Only the fields that some register uses are held.
   always_ff @(posedge reg_clk) begin
-    if (port_state_q == PORT_IDLE && reg_req) begin
+    if (!forward_q && reg_req) begin
       held_write_q <= reg_write;
       held_address_q <= reg_addr;
       held_data_q <= {reg_wdata[28:16], reg_wdata[11:0]};
