@@ -2,7 +2,7 @@ DESIGN ?= moira_fde
 THREADS ?= 8
 
 # release 1.3: the whole flow again from the RTL, on release 1.0's outline and pins
-RELEASE := 1.3
+RELEASE := 1.4
 
 RTL_DIR ?= rtl
 RTL_FILES = $(sort $(wildcard $(RTL_DIR)/*.sv))
