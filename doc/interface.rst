@@ -125,12 +125,15 @@ Handshake
 ---------
 
 The host raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` stable and keeps them stable while
-``reg_req`` is high. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read and held while
-``reg_ack`` is high. ``reg_rdata`` changes only in the ``reg_clk`` cycle in which ``reg_ack`` rises: it then takes the read
-data of a read and 0 after a write, and holds that value until the next acknowledge (0 after reset). The host then drops ``reg_req``, and the block drops ``reg_ack``. The host raises the next request only
-after ``reg_ack`` has fallen. A request is first registered in ``reg_clk``, crosses into ``clk`` through two flops, and its
-completion crosses back through two flops. For a configuration, ``ID`` or ``STATUS`` access ``reg_ack`` therefore rises at
-the fifth or sixth rising edge of ``reg_clk`` after ``reg_req`` rises.
+``reg_req`` is high. The block performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a read and held
+while ``reg_ack`` is high. ``reg_rdata`` changes only in the ``reg_clk`` cycle in which ``reg_ack`` rises: it then takes
+the read data of a read and 0 after a write, and holds that value until the next acknowledge (0 after reset). The host
+then drops ``reg_req``, and the block drops ``reg_ack``. The host raises the next request only after ``reg_ack`` has
+fallen, at the earliest at the first falling edge of ``reg_clk`` at which ``reg_ack`` is low. The block performs each
+request once, as the access it requests, except where the resets below allow otherwise. A request is first registered in
+``reg_clk``, crosses into ``clk`` through two flops, and its completion crosses back through two flops. For a
+configuration, ``ID`` or ``STATUS`` access ``reg_ack`` therefore rises at the fifth or sixth rising edge of ``reg_clk``
+after ``reg_req`` rises.
 
 Register map
 ------------
@@ -264,14 +267,15 @@ reset, after it, or both. Every other request raised or pending during this rese
 then acknowledged. Macro contents, including the taps, are undefined after the reset. Traffic starts again with hop 0
 (ADC input), and symbols are valid from block 1 once taps are loaded.
 
-``reg_rst_n`` asserted alone resets only the ``reg_clk`` side of the register port: ``reg_ack`` falls, a request in flight
-is dropped without an acknowledge, and ``reg_req`` is ignored while the reset lasts. The datapath, the configuration
-registers and the ``STATUS`` bits are untouched. A request still high when the reset ends starts a new access, and a request
-raised in the first ``reg_clk`` cycle after it is served as usual. A configuration or ``STATUS`` write whose request was
-dropped by the reset may or may not have been performed, so a clear of clip bits in flight may or may not take effect. A
-tap access whose request was dropped may or may not be performed. One that waits for enabled cycles finishes in its band
-once they come, a later tap access waits for it, and other accesses are served meanwhile. These rules hold while the
-period of ``clk`` is at most that of ``reg_clk``.
+``reg_rst_n`` asserted alone resets only the ``reg_clk`` side of the register port: ``reg_ack`` falls, a request in
+flight is dropped without an acknowledge, and ``reg_req`` is ignored while the reset lasts. The datapath, the
+configuration registers and the ``STATUS`` bits are untouched. A request still high when the reset ends starts a new
+access, and a request raised in the first ``reg_clk`` cycle after it is served as usual. A request dropped by the reset
+may or may not have been performed, but only as the access it requested, and the access before it is never performed
+again. A clear of clip bits in flight may therefore take effect or not. A tap access whose request was dropped may or
+may not be performed. One that waits for enabled cycles finishes in its band once they come, a later tap access waits
+for it, and other accesses are served meanwhile. These rules hold while the period of ``clk`` is at most that of
+``reg_clk``.
 
 Scan
 ====

@@ -454,12 +454,14 @@ Register port crossing
 ----------------------
 
 The register port passes each access between the clocks as two levels, forward and done, each through a two-flop
-synchronizer. The ``reg_clk`` side takes the access fields at every edge at which ``reg_req`` is high while the port is
-idle, and raises the forward level at the edge after the request is registered. The fields then stay unchanged until the
-done level has fallen. The ``clk`` side performs the access once for each rise of the forward level and raises the done
-level. The forward level falls at the edge that first sees the done level, when ``reg_ack`` rises, so a reset of the
-``clk`` domain, which clears the done level, never finds an acknowledged access still presented. The next access starts
-only after the done level has fallen.
+synchronizer. The ``reg_clk`` side takes the access fields at every edge at which ``reg_req`` is high and the forward
+level is low. The edge that registers a request therefore takes its fields in every state of the port, also while the
+port still waits for the previous access's done level to fall. The forward level rises at the first edge after the
+request is registered at which the port is idle, and the fields stay unchanged while it is high. The ``clk`` side uses
+them only from the start of the access to the rise of its done level. It performs the access once for each rise of the
+forward level and raises the done level. The forward level falls at the edge that first sees the done level, when
+``reg_ack`` rises, so a reset of the ``clk`` domain, which clears the done level, never finds an acknowledged access
+still presented. The next access starts only after the done level has fallen.
 
 A reset of the ``reg_clk`` side drops the forward level at once, and the ``clk`` side can still perform the dropped access
 at either of its next two edges, which the forward level's synchronizer needs to fall. The three ``reg_clk`` cycles of
