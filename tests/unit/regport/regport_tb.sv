@@ -12,6 +12,7 @@ module regport_tb;
   localparam logic [31:0] ID_VALUE = 32'h4D46_0106;
   localparam logic [31:0] CONFIG_RESET = 32'h1030_0100;
   localparam logic [9:0] ID_ADDRESS = 10'h000;
+  localparam logic [9:0] STATUS_ADDRESS = 10'h001;
   localparam logic [9:0] CONFIG_ADDRESS = 10'h010;
   localparam logic [9:0] TAP_ADDRESS = 10'h100;
 
@@ -34,7 +35,8 @@ module regport_tb;
   localparam int CASE_C = 3;
   localparam int CASE_D = 4;
   localparam int CASE_E = 5;
-  localparam int CASES = 6;
+  localparam int CASE_F = 6;
+  localparam int CASES = 7;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -58,6 +60,7 @@ module regport_tb;
   logic [2:0]  host_done = '0;
   logic [2:0]  host_refused = '0;
   logic [71:0] host_read_data = '0;
+  logic [2:0]  symbol_clip = '0;
 
   // reset synchronizers as at the top level
   logic rst_n_sync;
@@ -99,7 +102,7 @@ module regport_tb;
     .host_done      (host_done),
     .host_refused   (host_refused),
     .host_read_data (host_read_data),
-    .symbol_clip    (3'b000)
+    .symbol_clip    (symbol_clip)
   );
 
   // clocks, a new clk period applies from a rising edge
@@ -276,13 +279,17 @@ module regport_tb;
   endtask
 
   // host, acting at falling edges of reg_clk
-  task automatic raise(input logic write, input logic [9:0] address, input logic [31:0] data);
-    @(negedge reg_clk);
+  task automatic present(input logic write, input logic [9:0] address, input logic [31:0] data);
     reg_req = 1'b1;
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
     awaiting_ack = 1'b1;
+  endtask
+
+  task automatic raise(input logic write, input logic [9:0] address, input logic [31:0] data);
+    @(negedge reg_clk);
+    present(write, address, data);
   endtask
 
   task automatic lower();
@@ -747,6 +754,165 @@ module regport_tb;
              case_failures[CASE_E] == failures_before ? "pass" : "FAIL");
   endtask
 
+  // F, a request registered while the port drains the previous access, then dropped by reg_rst_n
+  logic tap_watch = 1'b0;
+  int   tap_requests = 0;
+
+  always @(posedge clk) begin
+    if (tap_watch && host_request != 3'b000) begin
+      tap_requests++;
+    end
+  end
+
+  task automatic clip_pulse(input logic [2:0] bands);
+    @(negedge clk);
+    symbol_clip = bands;
+    @(negedge clk);
+    symbol_clip = 3'b000;
+  endtask
+
+  int f_before = 0;
+  int f_inside = 0;
+  int f_after = 0;
+  int f_late_ack_fall = 0;
+
+  task automatic run_case_f(input int trial, input logic with_reset, input realtime offset, input realtime delay);
+    string       name;
+    string       window;
+    string       previous;
+    realtime     phase;
+    realtime     register_time;
+    realtime     cut_time;
+    realtime     release_time;
+    realtime     lag;
+    realtime     cut_lag;
+    logic [9:0]  previous_address;
+    logic [31:0] previous_data;
+    logic [31:0] status_expected;
+    logic [2:0]  clip_band;
+    int          edges;
+    int          fall_edge;
+    logic        acked;
+    int          failures_before;
+    current_case = CASE_F;
+    failures_before = case_failures[CASE_F];
+    name = $sformatf("F trial %0d", trial);
+    clip_band = 3'b001 << (trial % 3);
+    status_expected = {26'd0, clip_band, 3'b000};
+    tap_requests = 0;
+
+    // The previous access is a write of band 1 that rst_n then resets, or a clear of every STATUS bit that a clip after
+    // its reg_ack sets again.
+    if (with_reset) begin
+      previous_address = CONFIG_ADDRESS + 10'd1;
+      previous_data = CASE_B_WORD;
+      previous = "write of 0x011, rst_n";
+    end else begin
+      previous_address = STATUS_ADDRESS;
+      previous_data = 32'h0000_003F;
+      previous = "clear of 0x001, no rst_n";
+      clip_pulse(3'b111);
+      watch_config(config_word(0), config_word(1), config_word(2));
+    end
+
+    // previous access
+    set_phase(next_phase());
+    raise(1'b1, previous_address, previous_data);
+    @(posedge reg_clk);
+    phase = clk_phase($realtime);
+    @(negedge reg_clk);
+    wait_ack(edges, acked);
+    if (!acked) begin
+      fail($sformatf("%s: no reg_ack for the %s", name, previous));
+      awaiting_ack = 1'b0;
+    end
+    if (with_reset && config_word(1) != CASE_B_WORD) begin
+      fail($sformatf("%s: band 1 configuration outputs 0x%08h at reg_ack, expected 0x%08h", name, config_word(1),
+                     CASE_B_WORD));
+    end
+    lower();
+
+    fork
+      begin
+        if (with_reset) begin
+          pulse_rst_n(delay, 4);
+          watch_config(CONFIG_RESET, CONFIG_RESET, CONFIG_RESET);
+
+          // clk side out of reset
+          repeat (4) @(posedge clk);
+        end
+        clip_pulse(clip_band);
+      end
+      begin
+        wait (reg_req);
+        @(posedge reg_clk);
+        register_time = $realtime;
+      end
+      begin
+        // read of ID at the first falling edge that sees reg_ack low
+        fall_edge = 0;
+        while (reg_ack && fall_edge < ACK_TIMEOUT) begin
+          @(negedge reg_clk);
+          fall_edge++;
+        end
+        if (reg_ack) begin
+          fail($sformatf("%s: reg_ack still high %0d reg_clk cycles after reg_req fell", name, ACK_TIMEOUT));
+        end
+        present(1'b0, ID_ADDRESS, 32'd0);
+        tap_watch = 1'b1;
+
+        // Odd trials drop reg_req with the idle fields, even ones leave the fields of the read.
+        #(REG_HALF + offset);
+        reg_rst_n = 1'b0;
+        cut_time = $realtime;
+        if (trial % 2 == 1) begin
+          lower();
+        end else begin
+          reg_req = 1'b0;
+        end
+        awaiting_ack = 1'b0;
+        #(3.0 * REG_PERIOD);
+        reg_rst_n = 1'b1;
+      end
+    join
+    release_time = $realtime;
+    cut_lag = cut_time - register_time;
+    lag = reset_time - ack_rise_time;
+    if (with_reset && lag <= 0.0) begin
+      fail($sformatf("%s: rst_n fell before reg_ack rose", name));
+    end
+    if (fall_edge != 2) begin
+      f_late_ack_fall++;
+    end
+
+    // both resets over
+    #(release_time + 100.0 * CLK_PERIOD - $realtime);
+    if (with_reset) begin
+      read_check(name, CONFIG_ADDRESS + 10'd1, CONFIG_RESET);
+    end
+    read_check(name, STATUS_ADDRESS, status_expected);
+    end_watch(name);
+    tap_watch = 1'b0;
+    if (tap_requests > 0) begin
+      fail($sformatf("%s: %0d tap requests after the dropped read of ID", name, tap_requests));
+    end
+
+    if (cut_lag < 0.0) begin
+      window = $sformatf("before A+%0d", fall_edge + 1);
+      f_before++;
+    end else if (cut_lag < REG_PERIOD) begin
+      window = $sformatf("A+%0d to A+%0d", fall_edge + 1, fall_edge + 2);
+      f_inside++;
+    end else begin
+      window = $sformatf("after A+%0d", fall_edge + 2);
+      f_after++;
+    end
+    case_trials[CASE_F]++;
+    $display("%s: phase %0.1f ps, %s, reg_ack fell at A+%0d, read of 0x000 raised at A+%0d.5, reg_rst_n %0.2f ns after A+%0d (%s), %s",
+             name, phase, previous, fall_edge, fall_edge, cut_lag / 1000.0, fall_edge + 1, window,
+             case_failures[CASE_F] == failures_before ? "pass" : "FAIL");
+  endtask
+
   function automatic string verdict(input int which);
     return case_failures[which] == 0 ? "PASS" : "FAIL";
   endfunction
@@ -797,12 +963,32 @@ module regport_tb;
     $display("E: dropped writes performed before reg_rst_n in %0d trials, after it in %0d, not performed in %0d",
              e_written_before, e_written_after, e_not_written);
 
+    // reg_rst_n at three points before the registering edge A+3, nine up to A+4 and three after it
+    current_case = CASE_F;
+    for (int trial = 0; trial < 60; trial++) begin
+      int      point;
+      realtime offset;
+      point = trial % 15;
+      if (point < 3) begin
+        offset = -2300.0 + 1050.0 * point;
+      end else if (point < 12) begin
+        offset = 150.0 + 575.0 * (point - 3);
+      end else begin
+        offset = 5100.0 + 1150.0 * (point - 12);
+      end
+      run_case_f(trial, trial < 30, offset, 100.0 * (trial % 4));
+    end
+    $display("F: reg_rst_n in the cycle after the edge that registers the read in %0d trials, before that edge in %0d, after the cycle in %0d",
+             f_inside, f_before, f_after);
+    $display("F: reg_ack fell at another edge than A+2 in %0d trials", f_late_ack_fall);
+
     $display("sanity: %0d accesses, %s", case_trials[SANITY], verdict(SANITY));
     $display("A: %0d trials, %0d failures, %s", case_trials[CASE_A], case_failures[CASE_A], verdict(CASE_A));
     $display("B: %0d trials, %0d failures, %s", case_trials[CASE_B], case_failures[CASE_B], verdict(CASE_B));
     $display("C: %0d trials, %0d failures, %s", case_trials[CASE_C], case_failures[CASE_C], verdict(CASE_C));
     $display("D: %0d trials, %0d failures, %s", case_trials[CASE_D], case_failures[CASE_D], verdict(CASE_D));
     $display("E: %0d trials, %0d failures, %s", case_trials[CASE_E], case_failures[CASE_E], verdict(CASE_E));
+    $display("F: %0d trials, %0d failures, %s", case_trials[CASE_F], case_failures[CASE_F], verdict(CASE_F));
     if (d_inside == 0 || d_outside == 0) begin
       current_case = CASE_D;
       fail("D: the sweep did not reach both sides of the three-cycle window");
@@ -810,6 +996,10 @@ module regport_tb;
     if (e_written_before == 0) begin
       current_case = CASE_E;
       fail("E: the sweep did not reach a dropped write performed before reg_rst_n");
+    end
+    if (f_inside == 0 || f_before == 0 || f_after == 0) begin
+      current_case = CASE_F;
+      fail("F: the sweep did not reach reg_rst_n before, in and after the cycle that follows the read's registering edge");
     end
     if (failures == 0) begin
       $display("REGPORT UNIT PASS");
