@@ -400,8 +400,8 @@ the sign-off configuration's crossing reasons.
        edge after the request was registered, without ``reg_req`` high there, and the forward level stayed high for two
        cycles of the reset's synchronizer, so band 1 took the write.
      - serious
-     - The port takes the fields only at ``reg_clk`` edges where ``reg_req`` is high in the idle state, the edge that
-       registers the request included, so a dropped access can only be the one requested.
+     - The port takes the fields only at ``reg_clk`` edges where ``reg_req`` is high and the forward level low, the edge
+       that registers the request included, so a dropped access can only be the one requested.
      - ``tests/unit/regport`` case A (fails on the port of release 1.2)
    * - DR-26
      - A write to ``BAND_CONFIG`` 1 is acknowledged, and ``rst_n`` is asserted just after ``reg_req`` falls or while it is
@@ -420,6 +420,16 @@ the sign-off configuration's crossing reasons.
      - minor
      - The broadcast endpoints leave out ports, and the report counts the ports left out.
      - ``make check-targets`` in run r24
+   * - DR-28
+     - A write to ``BAND_CONFIG`` 1 is acknowledged and ``rst_n`` follows the fall of ``reg_req``. The host raises a read of
+       ``ID`` at the first falling edge that sees ``reg_ack`` low, then asserts ``reg_rst_n`` and drops ``reg_req`` in the
+       cycle after the edge that registers it. The port, still waiting for the write's done level to fall, had not taken
+       the read's fields at that edge, so the dropped read performed the write again after the reset. Without ``rst_n`` a
+       ``STATUS`` clear was performed twice in the same way.
+     - serious
+     - The port takes the fields at every edge at which ``reg_req`` is high and the forward level low, in every state of
+       the port, so the edge that registers a request takes that request's fields.
+     - ``tests/unit/regport`` case F (fails on the port of release 1.3)
    * - Minor
      - Once the forward level falls at the acknowledge, a port whose idle state does not wait for the done level to fall
        passes every top-level run, since the done level is then high in the idle state only after a ``reg_rst_n`` that

@@ -440,27 +440,45 @@ configuration outputs, and a monitor fails any ``reg_ack`` that rises with no re
        ``BAND_CONFIG`` 1 or a write of ``BAND_CONFIG`` 2 raised in the first cycle after the release
      - no ``reg_ack`` for the cut access, the next access acknowledged with its own read data and in effect, and
        ``BAND_CONFIG`` 0 either unchanged or holding the cut write
+   * - F (60 trials)
+     - a write of 0x009105A5 to ``BAND_CONFIG`` 1 followed by ``rst_n`` 0 to 0.3 ns after ``reg_req`` falls (30 trials), or
+       a clear of a ``STATUS`` clip bit that is signalled again after the clear's ``reg_ack`` (30 trials), then a read of
+       ``ID`` raised at the first falling edge that sees ``reg_ack`` low and dropped by ``reg_rst_n`` at 15 times from
+       before the edge that registers it to after the next edge
+     - ``BAND_CONFIG`` 1 reads 0x10300100, ``STATUS`` keeps the clip bit, and the dropped read changes no configuration,
+       clears no ``STATUS`` bit and requests no tap access
 
 ``sh tests/unit/regport/run.sh`` (``make unit-regport``) builds the bench with the simulator command that ``VERILATE``
-names and ends with ``REGPORT UNIT PASS``. On commit 093a054 every case passed, ``reg_ack`` rose at the fifth ``reg_clk``
+names and ends with ``REGPORT UNIT PASS``. On commit 1336c29 every case passed, ``reg_ack`` rose at the fifth ``reg_clk``
 edge after ``reg_req`` in 44 of the 46 sanity accesses and at the sixth in 2, in case D 10 trials fell within the
-three-cycle window (9 with the write in effect, 1 without) and 10 after it, and in case E the cut write had been performed
-before ``reg_rst_n`` was asserted in 2 trials, after it in 8 and not at all in 6. ``run.sh --regport FILE`` runs the
-bench on another copy of the port, and these failed:
+three-cycle window (9 with the write in effect, 1 without) and 10 after it, in case E the cut write had been performed
+before ``reg_rst_n`` was asserted in 2 trials, after it in 8 and not at all in 6, and in case F ``reg_rst_n`` fell in the
+cycle after the edge that registers the read in 36 trials, before that edge in 12 and after that cycle in 12.
+``run.sh --regport FILE`` runs the bench on another copy of the port, and these failed:
 
-* the port of commit c4620ea (release 1.2), with 78 failed checks: case A in 9 of 12 trials (``BAND_CONFIG`` 1 held
+* the port of commit c4620ea (release 1.2), with 138 failed checks: case A in 9 of 12 trials (``BAND_CONFIG`` 1 held
   0x00F10ABC, the dropped read performed as a write from the later fields), cases B and C in every trial (0x009105A5
-  after the reset, the acknowledged write performed again), and case E in 6 of 32 trials, all with cuts in the first
-  half of the sweep (the next read returned the cut read's 0x4D460106 or 0, or the next write was acknowledged with
-  0x4D460106). Case A passes on that port with no idle cycle before the read, since the port was then still ending the
-  previous handshake;
+  after the reset, the acknowledged write performed again), case E in 6 of 32 trials, all with cuts in the first half
+  of the sweep (the next read returned the cut read's 0x4D460106 or 0, or the next write was acknowledged with
+  0x4D460106), and case F in the 30 trials with ``rst_n``, for the same cause as case B. Case A passes on that port with
+  no idle cycle before the read, since the port was then still ending the previous handshake;
+* the port of commit d3a1cc3 (release 1.3), in case F alone with 54 failed checks, in each of the 36 trials with
+  ``reg_rst_n`` in the cycle after the edge that registers the read and in none of the other 24. The port had not taken
+  the read's fields at that edge, since it was still waiting for the previous done level to fall, so the dropped read
+  performed the previous access again: ``BAND_CONFIG`` 1 read 0x009105A5 after ``rst_n``, or ``STATUS`` lost the clip
+  bit signalled after the clear's acknowledge;
 * a copy of the present port whose idle state does not wait for the done level to fall, in case E alone with 27 failed
   checks in 20 of 32 trials (the read of ``BAND_CONFIG`` 1 returned the cut read's 0x4D460106 or 0, or the write of
   ``BAND_CONFIG`` 2 was lost).
 
 The bench runs in two states only, and it does not cover a request raised during ``rst_n``, ``reg_rst_n`` while
-``reg_ack`` is high, the ``STATUS`` bits or a refused or withdrawn tap access, which the top-level runs ``reset_main``,
-``reset_reg``, ``status`` and ``refused`` cover.
+``reg_ack`` is high, the refused bits of ``STATUS`` or a refused or withdrawn tap access, which the top-level runs
+``reset_main``, ``reset_reg``, ``status`` and ``refused`` cover. Case F runs ``clk`` at 709 ps only and pulses the clip
+input of the port directly. A dropped read leaves nothing to read back, so case F shows that it was performed as a read
+only by the absence of a configuration change, a ``STATUS`` clear and a tap request. Several of its checks have not been
+seen to fail on any copy of the port: an acknowledge for the previous access, band 1 not written at that acknowledge,
+``reg_ack`` still high when the read is raised, ``rst_n`` asserted before the acknowledge, and the check that the sweep
+reaches each of its three windows.
 
 A probe built from the bench, which read the port's internal levels and is not kept in the tree, cut a read of ``ID``
 with ``reg_rst_n`` at times 200 ps apart around the ``clk`` edge that performs it, at 48 clock phases, and raised a read of
