@@ -218,19 +218,22 @@ check-views:
 # past releases, each built from its release commit (doc/release_notes.rst) in
 # a worktree of its own under build/releases: make release-1.1 signs both
 # releases off again and gives their power at SS and FF, and make release-1.2
-# builds release 1.2's final layout, which make check-targets can time with
-# TARGETS_DB, TARGETS_SPEF and TARGETS_DIR set to it
+# and make release-1.3 build those releases' final layouts, which make
+# check-targets can time with TARGETS_DB, TARGETS_SPEF and TARGETS_DIR set to
+# them
 # A release builds with its own Makefile's settings alone, from an
 # environment that holds only the tools' paths and the thread counts
 # (scripts/build_release.sh).
 RELEASE_COMMIT_1.0 := 1074a3c
 RELEASE_COMMIT_1.1 := 232a391
 RELEASE_COMMIT_1.2 := c4620ea
+RELEASE_COMMIT_1.3 := d3a1cc3
 RELEASE_GOALS_1.0 := final
 RELEASE_GOALS_1.1 := signoff power-corners "ECO=eco1 power-corners"
 RELEASE_GOALS_1.2 := final
-.PHONY: release-1.0 release-1.1 release-1.2
-release-1.0 release-1.1 release-1.2: release-%:
+RELEASE_GOALS_1.3 := final
+.PHONY: release-1.0 release-1.1 release-1.2 release-1.3
+release-1.0 release-1.1 release-1.2 release-1.3: release-%:
 	@echo "scripts/build_release.sh $* $(RELEASE_COMMIT_$*) $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*)) (THREADS=$(THREADS))"
 	@THREADS=$(THREADS) SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/build_release.sh $* $(RELEASE_COMMIT_$*) \
 	  $(or $(RELEASE_GOALS),$(RELEASE_GOALS_$*))
