@@ -420,16 +420,6 @@ the sign-off configuration's crossing reasons.
      - minor
      - The broadcast endpoints leave out ports, and the report counts the ports left out.
      - ``make check-targets`` in run r24
-   * - DR-28
-     - A write to ``BAND_CONFIG`` 1 is acknowledged and ``rst_n`` follows the fall of ``reg_req``. The host raises a read of
-       ``ID`` at the first falling edge that sees ``reg_ack`` low, then asserts ``reg_rst_n`` and drops ``reg_req`` in the
-       cycle after the edge that registers it. The port, still waiting for the write's done level to fall, had not taken
-       the read's fields at that edge, so the dropped read performed the write again after the reset. Without ``rst_n`` a
-       ``STATUS`` clear was performed twice in the same way.
-     - serious
-     - The port takes the fields at every edge at which ``reg_req`` is high and the forward level low, in every state of
-       the port, so the edge that registers a request takes that request's fields.
-     - ``tests/unit/regport`` case F (fails on the port of release 1.3)
    * - Minor
      - Once the forward level falls at the acknowledge, a port whose idle state does not wait for the done level to fall
        passes every top-level run, since the done level is then high in the idle state only after a ``reg_rst_n`` that
@@ -440,3 +430,29 @@ the sign-off configuration's crossing reasons.
        document with its reason.
      - ``tests/unit/regport`` case E (fails on an idle state that does not wait for the done level)
 
+Release 1.4 change
+==================
+
+Release 1.4 mends the register port. The fault below was shown with a failing case on release 1.3, and the change was
+read against the interface's handshake and reset rules and the sign-off configuration's crossing reason for the held
+fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-28
+     - A write to ``BAND_CONFIG`` 1 is acknowledged and ``rst_n`` follows the fall of ``reg_req``. The host raises a read of
+       ``ID`` at the first falling edge that sees ``reg_ack`` low, then asserts ``reg_rst_n`` and drops ``reg_req`` in the
+       cycle after the edge that registers it. The port, still waiting for the write's done level to fall, had not taken
+       the read's fields at that edge, so the dropped read performed the write again after the reset. Without ``rst_n`` a
+       ``STATUS`` clear was performed twice in the same way.
+     - serious
+     - The port takes the fields at every edge at which ``reg_req`` is high and the forward level low, in every state of
+       the port, so the edge that registers a request takes that request's fields.
+     - ``tests/unit/regport`` case F (fails on the port of release 1.3)

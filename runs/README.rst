@@ -38,6 +38,7 @@ r22    both releases       +24.5     0    +7.4      n/a       0    101,553  16,1
 r23    whole sign-off      +23.1     0    +5.2      n/a       0    99,884   16,086
 r24    whole sign-off      +23.5     0    +4.8      n/a       0    99,418   16,038
 r25    both releases       +24.5     0    +7.4      n/a       0    101,553  16,109
+r26    whole sign-off      +20.2     0    +4.3      n/a       0    99,227   16,011
 =====  ==================  ========  ===  ========  ========  ===  =======  ==========
 
 The area of r01 was not recorded; its placement filled 63.7 % of the core
@@ -116,9 +117,12 @@ The records:
 - ``r24_release_1_3_signoff.rst``: release 1.3 from a clean checkout, SIGNOFF
   PASS with every project check; the register port repair and the broadcast
   figure without ports, release 1.2's layout timed again by the present
-  target check, and the mutant that the unit bench's case E catches. The
-  README's figures come from this run.
+  target check, and the mutant that the unit bench's case E catches.
 - ``r25_release_1_1_tool_row.rst``: release 1.1 built and signed off again
   from its release commit to try its pending ``tool:`` row with the
   installed sign-off command; the same 38 registers stay undecided, and the
   figures equal r22's. Its row, as r22's, gives the ECO layout.
+- ``r26_release_1_4_signoff.rst``: release 1.4 from a clean checkout, SIGNOFF
+  PASS with every project check; the register port's field mend, release
+  1.3's layout rebuilt with r24's figures, and the doubled hold buffers of
+  the new netlist's clock tree. The README's figures come from this run.
