@@ -2,6 +2,50 @@
 Moira-FDE release notes
 =======================
 
+Release 1.4
+===========
+
+Release 1.4 mends the register port and is built again from the RTL with release 1.3's flow, on release 1.0's outline,
+pins and pin order, so that the LEF abstract is unchanged. Run r26, one ``make signoff`` from a clean checkout of commit
+986a895, gave SIGNOFF PASS with 29 checks passed, and every project check passed on the same build. The register map,
+``ID`` (0x4D460102 as built) and every other function are release 1.3's.
+
+Change
+------
+
+- The register port takes a request's fields at the edge that registers it, in every state of the port. In release 1.3
+  a request raised at the first falling edge that saw ``reg_ack`` low was registered while the port still waited for the
+  previous access to end, and if ``reg_rst_n`` then dropped it, the port performed the previous access again. A write
+  acknowledged before an ``rst_n`` was then in force after it, and a ``STATUS`` clear could be performed twice (interface,
+  handshake and resets).
+- ``make release-1.3`` builds release 1.3's final layout from its release commit d3a1cc3.
+
+Sign-off figures
+----------------
+
+- Power in ``func`` 117.23 / 125.36 / 141.04 mW at SS / TT / FF, register files 74.37 mW at TT. The goal is at most
+  129.2 mW at TT, and the power corners step holds SS and FF to release 1.1's 150.14 and 173.99 mW.
+- Setup slack +20.2 / +211.5 / +246.8 ps in ``func`` at SS / TT / FF, +624.2 ps in ``shift`` at SS, hold slack +20.5 /
+  +12.0 / +4.3 ps, TNS 0.
+- 1,025 hold buffers, none at a macro input.
+- Static drop 1.38% on ``VSS`` and 0.85% on ``VDD``. 92,896 synthesized and 99,227 placed cells, 62.4% of the core at the
+  start; SLVT 13.0%; enable slack +103.5 ps over 279 endpoints; broadcast +240.9 ps over 2,112 endpoints.
+- Bench 12 runs, coverage 99.7% of lines and 99.1% of branches, mutants 96.7% and 90% caught (one survivor is caught by
+  the register port's unit bench), gate-level simulation of the routed netlist passed; the equivalence checker proves
+  the routed netlist equal to the RTL.
+- Chains of 2,426 and 2,427 flops; the 69 spare scan flops are on none.
+
+Open items
+----------
+
+- The ``reg_rst_n`` rules of the register port hold for a ``clk`` period of at most that of ``reg_clk``. With ``clk``
+  slower, from 6 ns on in a probe of the port, an access raised a cycle or more after a release that cut an access can be
+  acknowledged with the cut access's data or lost.
+- The register files' timing and power rest on typical-only views and are estimates, their GDS cells are empty, the DRC
+  deck runs on sampled windows, one RC set serves every corner, and power is computed in ``func`` only.
+- Release 1.1's sign-off stays SIGNOFF OPEN on its pending ``tool:`` row, as written below.
+
+
 Release 1.3
 ===========
 
