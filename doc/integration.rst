@@ -4,27 +4,29 @@ Moira-FDE integration
 
 Moira-FDE is delivered as one flat hard block, ``moira_fde``, built with two adaptation lanes. The chip places four of them,
 one per lane, between the ADC rate-matching FIFO on the west and the demapper and FEC on the east. This document gives what
-release 1.3 hands to the chip and what the chip must provide. The ports and registers are specified in the interface
+release 1.4 hands to the chip and what the chip must provide. The ports and registers are specified in the interface
 document. Every figure names the run that made it.
 
-Release 1.3 is built again from the RTL with release 1.2's flow. It carries release 1.1's function, with a clock gate
+Release 1.4 is built again from the RTL with release 1.3's flow. It carries release 1.1's function, with a clock gate
 for each register-file port (specification, port clock gates), those gates on an earlier node of the clock tree so that
-each macro is clocked ahead of its pin registers, and spare cells. Its register port performs an access only with the
-fields of its own request and never again once acknowledged before ``rst_n`` (interface document, resets), where release
-1.2 could perform a dropped request with later fields or an acknowledged access a second time. Its sign-off holds its
-power to a goal at TT and to release 1.1's figures at SS and FF (power). Its register map is release 1.1's, ``ID`` reads
-0x4D460102 as in releases 1.1 and 1.2, and firmware written for release 1.2 needs no change.
+each macro is clocked ahead of its pin registers, and spare cells. Its register port performs each request once, with
+the fields taken at the edge that registers it, and never again once acknowledged before ``rst_n`` (interface document,
+handshake and resets). Release 1.3 could perform the previous access again when ``reg_rst_n`` dropped a request raised
+just after ``reg_ack`` fell, and release 1.2 could perform a dropped request with later fields or an acknowledged access a
+second time. Its sign-off holds its power to a goal at TT and to release 1.1's figures at SS and FF (power). Its register
+map is release 1.1's, ``ID`` reads 0x4D460102 as in releases 1.1 to 1.3, and firmware written for release 1.2 or 1.3
+needs no change.
 
 The outline (a die of 251.424 x 127.980 um), the ports, the pins and their order are those of releases 1.0 and 1.1. The
-sign-off configuration holds release 1.3's ports, pins, pin order and outline to release 1.0's final layout, and ``make
+sign-off configuration holds release 1.4's ports, pins, pin order and outline to release 1.0's final layout, and ``make
 check-views`` holds every LEF pin to its floorplan edge and layer and the LEF size to the frozen die. The power grid is
-built by the same script as in the earlier releases. The chip can therefore drop release 1.3 into its floorplan with the
+built by the same script as in the earlier releases. The chip can therefore drop release 1.4 into its floorplan with the
 LEF abstract that it holds. The netlist, placement, clock tree and timing models are new.
 
 Views
 =====
 
-``make handoff`` builds every view of release 1.3 from the final database into ``build/moira_fde/handoff``, with a
+``make handoff`` builds every view of release 1.4 from the final database into ``build/moira_fde/handoff``, with a
 manifest that gives each file's size, its SHA-256, the release and the commit that built it, and a ``README.txt`` that
 repeats the points below. ``make check-views`` holds the views against each other, the floorplan and the port budgets.
 
@@ -152,13 +154,32 @@ Release 1.1's tree and models are release 1.0's, whose ``clk`` latency at SS mov
      - 167
      - 34 to 37
      - 36
+   * - 1.4 (run r26)
+     - SS, 0.63 V, 100 C
+     - 152 to 305
+     - 266
+     - 57 to 60
+     - 59
+   * - 1.4 (run r26)
+     - TT
+     - 115 to 231
+     - 201
+     - 43 to 46
+     - 45
+   * - 1.4 (run r26)
+     - FF
+     - 94 to 191
+     - 165
+     - 36 to 38
+     - 37
 
 In release 1.0 the spread of ``clk`` over the block's registers came from its gated branches (73.1 ps of skew at SS),
 while the registers at the ports lay within 8.3 ps of the mean at every corner (sign-off ``clocks``, run r13). In release
 1.2 the skew at SS is 62.0 ps and the registers at the ports lie within 26.6 ps of the mean (run r23), since the port gates
 hang the macros on earlier tree nodes and the tree is built again. In release 1.3 the registers at the ports lie within
 17.0, 20.6 and 22.4 ps of the mean at SS, TT and FF, and the skew over the block's registers at SS is 29.5 ps (sign-off
-``clocks`` and the target check, run r24).
+``clocks`` and the target check, run r24). In release 1.4 they lie within 20.7, 15.4 and 15.6 ps of the mean, and the skew
+at SS is 50.3 ps (run r26).
 
 .. list-table::
    :header-rows: 1
@@ -252,6 +273,24 @@ are:
      - 18.5 ps (``reg_wdata[25]``)
      - 235.7 ps (``b0_valid``)
      - 24.9 ps (``scan_out[3]``)
+   * - 1.4 (run r26)
+     - SS
+     - 193.0 ps (``scan_in[6]``)
+     - 49.5 ps (``reg_wdata[26]``)
+     - 120.2 ps (``b2_valid``)
+     - 107.6 ps (``scan_out[1]``)
+   * - 1.4 (run r26)
+     - TT
+     - 268.1 ps (``scan_in[6]``)
+     - 27.5 ps (``reg_wdata[26]``)
+     - 192.5 ps (``b2_valid``)
+     - 66.3 ps (``b2_sym_i[3]``)
+   * - 1.4 (run r26)
+     - FF
+     - 305.5 ps (``scan_in[6]``)
+     - 17.9 ps (``reg_wdata[26]``)
+     - 234.9 ps (``b2_valid``)
+     - 41.4 ps (``b2_sym_i[3]``)
 
 Pins
 ====
@@ -341,11 +380,15 @@ power-corners`` fails where the build draws more than release 1.1 at SS or FF.
      - 117.26 mW
      - 125.43 mW
      - 141.14 mW
+   * - 1.4 (run r26)
+     - 117.23 mW
+     - 125.36 mW
+     - 141.04 mW
 
 The ``shift`` mode is not computed, since no bench run gives a shift workload. The register files' share rests on their
 typical Liberty views and is an estimate. In release 1.0 it came to 107.3 mW at every corner, 7.2 mW a macro (run r13),
-and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro. Releases 1.2 and 1.3 gave 74.37 mW
-at TT (runs r23 and r24).
+and the specification estimates about 74.3 mW with port clock gates, 5.0 mW a macro. Releases 1.2 to 1.4 gave
+74.37 mW at TT (runs r23, r24 and r26).
 
 The static drop limit of 3% is shared between the levels. The block's analysis feeds the grid at the bump sites above it:
 each rail has a bump every 50 um both ways, ``VSS`` offset from ``VDD`` by 25 um, the pattern centred on the die, and every
@@ -368,11 +411,14 @@ drop from the bumps to the block's M9 straps adds to the block's and must stay w
    * - 1.3 (run r24)
      - 0.85% (5.96 mV)
      - 1.38% (9.66 mV)
+   * - 1.4 (run r26)
+     - 0.85% (5.97 mV)
+     - 1.38% (9.68 mV)
 
 Spare cells
 ===========
 
-Releases 1.2 and 1.3 hold spare cells for a later metal-only change. They are named ``spare_*`` and stand in small groups in
+Releases 1.2 to 1.4 hold spare cells for a later metal-only change. They are named ``spare_*`` and stand in small groups in
 every placement region, beside each macro column and beside each pin group. Their inputs are tied through tie cells and
 their outputs are left open. They are fixed in place and kept off the scan chains. The hand-off folder lists them by kind
 and location in ``spare_cells.txt``.
@@ -406,7 +452,7 @@ The block has 8 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, shifted at 
 pulsed together from the tester. The chains differ in length by at most one flop. Chain 4 holds ``clk`` flops, then a
 lockup latch (``scan_lockup_4``, on the clock of the flop before it) and the ``reg_clk`` flops. Chains invert, since
 the kit's scan flop has only an inverted output. The shift simulation of ``tests/scan`` traces each chain's polarity from
-the netlist. Releases 1.2 and 1.3 are stitched again from their own placement.
+the netlist. Releases 1.2 to 1.4 are stitched again from their own placement.
 
 .. list-table::
    :header-rows: 1
@@ -420,7 +466,7 @@ the netlist. Releases 1.2 and 1.3 are stitched again from their own placement.
    * - 1.1 (run r21)
      - 2,426 in chains 0, 2, 5 and 6, 2,427 in chains 1, 3, 4 and 7
      - 2,350
-   * - 1.2 (run r23) and 1.3 (run r24)
+   * - 1.2 (run r23), 1.3 (run r24) and 1.4 (run r26)
      - 2,426 in chains 0, 2, 4 and 6, 2,427 in chains 1, 3, 5 and 7
      - 2,349
 
@@ -430,7 +476,7 @@ Earlier releases
 Release 1.0 was the first hand-off (signed off in run r13). Release 1.1 was a functional ECO on release 1.0's routed
 database, so its outline, pins, LEF abstract, placement of the existing cells, clock tree and power grid were release
 1.0's (SIGNOFF OPEN in run r21, on one equivalence item that the sign-off command could not decide). It added the symbol
-clip flags to ``STATUS`` and the block's revision to ``ID`` (interface document, register map), which releases 1.2 and 1.3
+clip flags to ``STATUS`` and the block's revision to ``ID`` (interface document, register map), which releases 1.2 to 1.4
 keep:
 
 .. list-table::
@@ -438,7 +484,7 @@ keep:
 
    * - Register
      - Release 1.0
-     - Releases 1.1 to 1.3
+     - Releases 1.1 to 1.4
    * - ``ID``
      - 0x4D460000 plus ``LANES``, 0x4D460002 as built
      - bits 31:16 0x4D46, bits 15:8 revision 1, bits 7:0 ``LANES``, 0x4D460102 as built
@@ -469,21 +515,23 @@ folder of its own. The worktree is made once and must stay at that commit.
      - release 1.0's hand-off folder, ``build/releases/1.0/build/moira_fde/handoff``
    * - ``make release-1.2``
      - release 1.2's final layout, from commit c4620ea, in ``build/releases/1.2``
+   * - ``make release-1.3``
+     - release 1.3's final layout, from commit d3a1cc3, in ``build/releases/1.3``
    * - ``make handoff``
-     - release 1.3's hand-off folder, ``build/moira_fde/handoff``
+     - release 1.4's hand-off folder, ``build/moira_fde/handoff``
 
 The chip must check again
 =========================
 
-Release 1.3 keeps the abstract but not the contents, so the chip must check again:
+Release 1.4 keeps the abstract but not the contents, so the chip must check again:
 
-- flat timing of the block with release 1.3's netlist, SPEF and the new Liberty model of each corner, and its SDC by mode
+- flat timing of the block with release 1.4's netlist, SPEF and the new Liberty model of each corner, and its SDC by mode
   and corner
 - the ``clk`` insertion delay at the block's clock pin as the new models give it, and the mean arrival of the hand-off
   folder's ``README.txt``, against which its tree must be balanced again
 - the block's power at each corner in the chip's budget
-- the chip's static drop from its bumps to the block's M9 straps with release 1.3's power
-- DRC and LVS of the chip with release 1.3's merged GDS
+- the chip's static drop from its bumps to the block's M9 straps with release 1.4's power
+- DRC and LVS of the chip with release 1.4's merged GDS
 - the scan chains' lengths in the chip's scan patterns
 
 Not checked at block level
