@@ -669,17 +669,21 @@ of each macro on the tree node one level above the wrapper's gate, places them b
 each pin through a BUFx16f of its own, since an ICGx1 alone would rise in about 200 ps into the pin's 25 fF. Where a macro
 leads its pin registers by less than 25 ps at the fast corner, both of its gates move one level further up, for at most
 three rounds. Both clock pins of a macro thus hang on one node with equal drive, so that a read and a write at one edge
-reach the macro together. The stage reports the lead of each macro (``macro_clock_lead.rpt``). In run r24 two macros
-hang one level above their wrapper's gate, twelve two levels and one three levels above it, and the macros lead their pin registers by 34.2 to 64.3 ps at the fast corner and 67.6 to 127.7 ps at the slow
-corner, with the read and write edges of a macro at most 1.2 ps apart. No hold buffer stands at a macro input. The
-largest slow-corner lead, 127.7 ps at band 0's second accumulator three levels up, is above the estimate, but the enable
-paths keep +108.9 ps at the slow corner (``make check-targets``) and the design +23.5 ps of setup slack at SS, so the
-paths that the lead shortens do not limit the clock.
+reach the macro together. The stage reports the lead of each macro (``macro_clock_lead.rpt``). In run r26 ten macros
+hang one level above their wrapper's gate and five two levels above it, and the macros lead their pin registers by 26.0
+to 57.8 ps at the fast corner and 39.9 to 113.3 ps at the slow corner, with the read and write edges of a macro at most
+1.9 ps apart. No hold buffer stands at a macro input. The largest slow-corner lead, 113.3 ps at band 1's first
+accumulator two levels up, is above the estimate, but the enable paths keep +103.5 ps at the slow corner (``make
+check-targets``) and the design +20.2 ps of setup slack at SS, so the paths that the lead shortens do not limit the
+clock.
 
 Hold is repaired after the tree on placement estimates and again in the final stage on the extraction of the routed design,
 where only new and resized cells move and only their nets are routed again. The final repair mends the ends below the 5 ps
-margin and pads none that meet it. Global routing repairs setup only. Run r24 left 501 hold buffers (none at a macro input, 394 between flops, 75 at the ports and 32 on the scan links,
-``make hold-classes``), against 2,113 in release 1.0 with 1,020 at the macro inputs.
+margin and pads none that meet it. Global routing repairs setup only. Run r26 left 1,025 hold buffers (none at a macro
+input, 875 between flops, 95 at the ports and 55 on the scan links, ``make hold-classes``), against 2,113 in release 1.0
+with 1,020 at the macro inputs. The count follows the spread of the tree at the registers, which depends on the netlist
+that synthesis draws: release 1.3's netlist gave 29.5 ps of skew at SS and 501 buffers (run r24), release 1.4's 50.3 ps
+and 1,025.
 
 Spare cells
 -----------
@@ -781,7 +785,7 @@ clusters, with a tap within 25 um of each of its wells (the floorplan check allo
 halo, or inside another region's box for the grid of the rest of the core, gets no cluster, since the macro clusters and
 that region's own grid serve it. The pitch and the offsets are the only distances that the plan sets.
 
-Run r24 placed 69 clusters, 1,035 cells or 1.04% of the placed cells and 111 um\ :sup:`2`: 4 in the spine (2 on
+Run r26 placed 69 clusters, 1,035 cells or 1.04% of the placed cells and 111 um\ :sup:`2`: 4 in the spine (2 on
 its grid and 2 before the reorder banks), 1 in the register port region and 64 in the rest of the core. By kind the
 block holds 138 each of ``INVx2``, ``BUFx2``, ``NAND2x1`` and ``NOR2x1``, and 69 each of ``AOI21x1``, ``OAI21x1``,
 ``XOR2x1``, ``AO22x1``, ``SDFHx1``, ``TIELOx1`` and ``TIEHIx1``. Placement writes the clusters by region and kind to
@@ -832,7 +836,7 @@ Power and static drop
 
 The spare cells add leakage and no switching power, since their inputs are constant. At the slow corner the 1,035 cells
 leak 1.4 uW against 2.87 mW of leakage in the block. The static drop with the spare cells and the port gates in is
-1.38% on ``VSS`` and 0.85% on ``VDD``, against 1.39% and 1.26% in release 1.1 (run r24, sign-off ``ir``).
+1.38% on ``VSS`` and 0.85% on ``VDD``, against 1.39% and 1.26% in release 1.1 (run r26, sign-off ``ir``).
 
 Power
 =====
@@ -1018,8 +1022,8 @@ wire loads and slews are assumed before layout. Each femtofarad more at every ga
 macros' clock energy does not depend on slew. Every figure that rests on the register files' typical-only views is an
 estimate.
 
-Run r24 measured 125.43 mW in ``func`` at TT, 74.37 mW of it in the register files and 8.43 mW in the clock tree, and
-117.26 and 141.14 mW at SS and FF, against release 1.1's 150.14 and 173.99 mW (run r22).
+Run r26 measured 125.36 mW in ``func`` at TT, 74.37 mW of it in the register files and 8.40 mW in the clock tree, and
+117.23 and 141.04 mW at SS and FF, against release 1.1's 150.14 and 173.99 mW (run r22).
 
 Implementation figures
 ======================
@@ -1071,7 +1075,7 @@ cell counts are those of release 1.0.
 Release 1.2 synthesizes release 1.1's function with the port gates from the RTL. Synthesis draws its cells anew after
 any change of the text, and at the default effort the netlist came out 2.2% larger in area than release 1.0's (99,484
 cells), which would have filled 64.2% of the frozen core at the start. At high effort, which builds twice and keeps the
-better netlist, it gives 93,907 cells and 62.7% (run r24), and the outline stands.
+better netlist, it gives 92,896 cells and 62.4% for release 1.4 (run r26), and the outline stands.
 
 RTL freeze
 ----------
